@@ -1,0 +1,239 @@
+Specification
+=============
+
+Niteroia-LUE is the LogUp engine of the prover chip. It counts how often each
+row of a table of up to 4,096 rows is looked up, inverts challenge minus value
+for the table and for the queries, and proves the sum of multiplicity times
+table inverse with a sumcheck. Arithmetic is over the Mersenne-31 field
+(p = 2^31 - 1) with challenges in its degree-4 extension. The block is built on
+ASAP7 at 1.11 GHz, in two levels: the top ``lue_top`` and eight copies
+``u_lane_0`` to ``u_lane_7`` of one hardened lane ``lue_lane``. It ships in two
+revisions, A and B, from the same RTL.
+
+What is seen at the ports is given in the interface document. This page gives
+how the block is built and the figures that follow from it.
+
+Sizing
+------
+
+The lane's pool holds M base multipliers, set by ``LANE_MULTIPLIERS`` in the
+package ``lue_pkg``. A frame is F = ceil(27 / M) cycles, since a frame needs 27
+base products. The slot spacing is 8F and the slot period 64F.
+
+===  ===  ===========  ============  ===================================
+M    F    Spacing 8F   Period 64F    Multiplier stages
+===  ===  ===========  ============  ===================================
+2    14   112          896           3
+3    9    72           576           3
+4    7    56           448           3
+5    6    48           384           2
+6    5    40           320           2
+===  ===  ===========  ============  ===================================
+
+The design is built and verified at M = 4. The latency bound of 590 cycles is
+the one at M = 4, and at another M it moves by 64 (F - 7).
+
+Field arithmetic
+----------------
+
+The base multiplier ``lue_m31_mul`` forms a 31 x 31 product and reduces it
+modulo p by adding the high and low 31 bits and folding the carry back in. It
+has a parameter for its number of pipeline stages (2 or 3). Additions and
+subtractions are single-cycle functions in ``lue_pkg`` that return canonical
+values.
+
+An extension product (A + B u)(C + D u), with A, B, C, D in GF(p^2), uses
+Karatsuba at both levels:
+
+* AC, BD and (A + B)(C + D) are three GF(p^2) products;
+* each GF(p^2) product (x0 + x1 i)(y0 + y1 i) is x0 y0, x1 y1 and
+  (x0 + x1)(y0 + y1), three base products;
+* the result is (AC + (2 + i) BD) + ((A + B)(C + D) - AC - BD) u, where
+  (2 + i)(z0 + z1 i) = (2 z0 - z1) + (z0 + 2 z1) i.
+
+That is nine base products with fixed pre-adds and post-adds. The pre-adds of
+an operand that is known a frame ahead are formed once. The pre-adds of a
+result that feeds the next product are formed in the last post-add stage, so
+a dependent product can issue in the cycle after its operand is complete.
+
+An extension inverse is reduced to one base inverse. For x = A + B u,
+N = A^2 - (2 + i) B^2 lies in GF(p^2), n = N0^2 + N1^2 lies in GF(p), and
+x^-1 = (A - B u)(N0 - N1 i) n^-1. The base inverse is n^(p - 2).
+
+Counting
+--------
+
+The ingress register holds a COUNT beat while the crossbar hands out its valid
+indices, one a lane a cycle. The crossbar is a set of eight per-lane first-one
+pickers over the beat's still pending slots. A beat is released in the cycle
+in which its last pending slot is handed out, and the next beat is taken in
+the same cycle.
+
+Each lane has two counter banks, one ``fakeregfile_128x64`` each. The bank is
+the local row's bit 0, the word is bits 8:2 and the half of the word is bit 1.
+A word holds two 31-bit counters in bits 30:0 and 62:32. The loop is:
+
+* cycle c: the index is in the lane's input register, and drives the bank's
+  read address;
+* cycle c + 1: the word is read out of the macro (218 ps after the edge in the
+  kit's view), one half is incremented modulo p and the word is presented on
+  the write pins, together with its address from a pipeline register. The
+  write happens at the end of cycle c + 1;
+* the written word is also kept in a forwarding register. If the index in
+  cycle c + 1 names the same word, its read in cycle c + 2 would meet the
+  write at the same edge, which the macro does not define, so the increment
+  in cycle c + 2 takes the forwarding register instead of the read data.
+
+A bank therefore takes an increment every cycle, including repeats of one
+counter. The path from the macro's read data through the increment and the
+forwarding mux to its write pins is the counter loop, which must close in one
+cycle. With the macro's 218 ps clock-to-output, 50 ps setup and 27 ps of
+uncertainty, it leaves about 600 ps for a 31-bit increment, the half select
+and the mux.
+
+After every core reset each lane writes zero to every word of both banks
+(128 cycles) and to every word of its four sumcheck macros (256 cycles), with
+``up_busy`` high, and the top holds ``in_ready`` low until every lane is idle.
+The SUMCHECK command copies every counter into the multiplicity column and
+writes zero back to the bank.
+
+Batch inversion
+---------------
+
+**Slots.** A batch is 64 values. The top's slot counter runs through one period
+of 64F cycles, and lane L's slot opens at 8F L + floor(L / 2). The offset
+floor(L / 2) places lanes 2n and 2n + 1 in the same cycle of the frame and
+lane pairs in successive cycles, so that the four pairs' inverses reach the
+egress in four successive cycles with equal latency.
+
+**Forward pass.** The lane holds the batch's 64 values in an input buffer of
+flip-flops, which is filled by BEAT transfers. The forward pass runs 64 frames.
+In frame i it forms d_i = alpha - v_i and the prefix product
+P_i = P_(i-1) d_i, with P_(-1) = 1, and writes the word {P_(i-1), d_i} into a
+prefix macro, P_(i-1) in bits 255:128 and d_i in bits 127:0. After frame 63,
+P_63 is the batch total, which the lane sends to the top. Alpha is latched
+from the operation's ALPHA transfer into the batch when its beat 0 arrives,
+and the backward pass needs no alpha, because each word holds d_i.
+
+**Backward pass.** When the total's inverse R = 1 / P_63 comes back, the lane
+starts the backward pass at its next frame boundary. In each frame it reads
+word i for i = 63 down to 0, forms the inverse 1 / d_i = R P_(i-1) and updates
+R to R d_i = 1 / P_(i-1), and sends the inverse up. Query inverses of counted
+slots are added into the lane's query sum.
+
+**Prefix ping-pong.** Batches of a lane alternate between its two
+``fakeram7_64x256`` macros. A macro is written by batch n + 2 while batch n's
+backward pass still reads it, so the address order is reversed on each reuse:
+a batch that writes value i at address i is followed in that macro by one that
+writes it at address 63 - i. Batch n's backward pass reads address a in frame
+63 - a of its pass, and batch n + 2 writes it 2 x 64F cycles after batch n did,
+which is later than that read by 2 x 64F minus the start of the backward pass.
+Without reversal the first eight words would be overwritten before they are
+read.
+
+**Frame schedule.** A frame has 27 base products: the forward chain product,
+the backward chain product R d_i and the independent inverse R P_(i-1). The
+two chain products must each complete within one frame, pre-adds and
+post-adds included. At M = 4 with a three-stage multiplier the schedule
+issues the forward chain in cycles 0 to 2 of the frame and the backward chain
+in cycles 3 to 5 of a frame that is offset by three cycles, and fills the spare
+issue slots with the inverse. Each chain product then has two cycles of
+post-adds and is ready for the next frame.
+
+**Top inverter.** The top inverts each batch total. The exponent p - 2 is taken
+right to left: a squaring chain forms n^(2^j) while an accumulating chain
+multiplies in the powers whose bit of p - 2 is set. Both chains run on two
+two-stage base multipliers, so the 31 dependent steps take about 62 cycles,
+and the norms and the lift back add a few more. The inverter's latency is
+fixed and below 100 cycles. Totals arrive about every 8F = 56 cycles, so two
+are in flight at once and are interleaved cycle by cycle in the same
+multipliers.
+
+**Underrun.** The top checks that beat j of a batch is taken by T0 + 8F j,
+where T0 is the cycle in which beat 0 was taken. A beat taken then reaches the
+lane's buffer just before frame 8j reads it. A miss sends ABORT to the lane,
+which drops the batch without sending its total, and the top drops the rest
+of the batch's beats.
+
+Latency of a batch's first inverse
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================================================  ======
+Step                                                Cycles
+=================================================  ======
+Ingress register and deal into the lane buffer         3
+Forward pass, 64 frames, last product included       448
+Lane to top                                            2
+Batch-total inverse                                  100 at most
+Top to lane                                            2
+Wait for the lane's next frame boundary                6 at most
+First backward product                                 7
+Egress pipeline and output register                    5
+Total                                                573 at most
+=================================================  ======
+
+Because every step is fixed, every batch has the same latency. The bench
+measures it, and the run records give the figure of the built design.
+
+Sumcheck
+--------
+
+The multiplicity and inverse columns sit in four ``fakeram_256x128`` macros
+in each lane: even and odd local rows apart, each row's value at address
+local row div 2. Values are extension elements, a multiplicity m being
+(m, 0, 0, 0).
+
+Rounds 1 to k - 3 bind the local row bits from bit 0 up. In a round each lane
+reads its pairs (even[a], odd[a]) for a below half its current size, forms its
+part of g(0), g(1) and g(2) with three extension products a pair, and sends
+them up. The top adds the eight parts, sends the round's two egress beats and
+waits for the challenge, which it broadcasts. Each lane then folds every pair
+with two extension products and writes the result for pair a to
+(a odd ? odd : even)[a div 2]. That address has already been read, so the fold
+works in place. The macros are single-port, so reads and writes take turns.
+
+After round k - 3 each lane's columns hold one pair (m, t) at even[0], which
+the lane sends up as FINAL. The top holds the eight pairs and runs rounds
+k - 2 to k over lane bits 0, 1 and 2 with its own multipliers, then sends the
+FINAL beat.
+
+Clocks, resets and test
+-----------------------
+
+The core clock ``clk`` runs at 901 ps, with 27 ps of setup and 8 ps of hold
+uncertainty. The ring clock ``clk_ring`` runs at 10 ns and is asynchronous to
+``clk``. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
+
+ASAP7 has no scan flip-flop with an asynchronous reset. Each reset pin
+therefore goes through a two-stage synchronizer in its own domain, and every
+register is reset synchronously. ``test_mode`` takes the pin past the
+synchronizer, so that scan capture controls the reset. The top drives the
+lanes' ``rst`` from a register, and each lane registers it once more.
+
+The register ring's copies cross between the domains by four-phase handshakes.
+The core holds a snapshot of STATUS, ERRORS, QUERIES and BATCHES stable while
+its request is high, and the ring domain takes it when the synchronized request
+rises. A clear of ERRORS is held stable in the ring domain while its request is
+high. Either side's reset returns its half of a handshake to idle, and the
+four-phase protocol then settles without a false transfer of data.
+
+Clock gates are the kit's ICG cells behind the wrapper ``lue_clock_gate``. The
+test enable is ``scan_en``, and the wrapper also enables the clock while the
+domain's reset is asserted, so that every gated register sees the synchronous
+reset.
+
+Memories
+--------
+
+===================================  =====================  ========  =============
+Use                                  Macro                  Per lane  Size (um)
+===================================  =====================  ========  =============
+Counter banks                        ``fakeregfile_128x64``  2         8.36 x 33.6
+Prefix products, ping-pong           ``fakeram7_64x256``     2         33.25 x 46.8
+Multiplicity and inverse columns     ``fakeram_256x128``     4         16.72 x 84.0
+===================================  =====================  ========  =============
+
+Every macro is used only through its wrapper, and simulated by a behavioural
+model of our own with the LEF's pins. The kit ships one Liberty view of each
+macro for every corner, so timing at the macro pins, and every figure that
+rests on it, is an estimate.
