@@ -1,0 +1,58 @@
+# Top, functional mode. Times in ps, loads in fF.
+# The flow reads this file alone, with scan_en and test_mode left free, so that
+# repair also sees the shift paths; sign-off adds mode_func.sdc.
+
+# clocks
+create_clock -name clk -period 901 [get_ports clk]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets of the neighbours, counted from the mean clock arrival at the top's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival clk_ring]
+
+# ingress, west
+set_input_delay {*}$core -max 405 [get_ports {in_valid in_cmd in_data*}]
+set_input_delay {*}$core -min 0 [get_ports {in_valid in_cmd in_data*}]
+set_output_delay {*}$core -max 405 [get_ports in_ready]
+set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+# egress and challenge, east
+set_output_delay {*}$core -max 360 [get_ports {out_*}]
+set_output_delay {*}$core -min 0 [get_ports {out_*}]
+set_input_delay {*}$core -max 450 [get_ports {chal_*}]
+set_input_delay {*}$core -min 0 [get_ports {chal_*}]
+
+# register ring, south
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_*}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_*}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_*}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
+
+# scan ports, timed at the core clock in this mode
+set_input_delay {*}$core -max 450 [get_ports {scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$core -max 450 [get_ports {scan_out*}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+
+# The reset pins are asynchronous and each feeds only its own synchronizer.
+set_max_delay 901 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
+
+# The ring copies cross by four-phase handshakes whose data is held stable for
+# at least two cycles of the receiving clock, so a bound of one core period on
+# every crossing path is enough and keeps the skew between data bits small.
+set_max_delay 901 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay 901 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]

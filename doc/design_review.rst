@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reading the requirements and
+the plan alone and working concrete cases through it. A second round of cases
+followed on the same plan. Each row gives the case that failed, how serious it
+was, what the plan does now, and the test or run that covers it. A cover marked
+*open* has not run yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Lane 0's next batch overwrites the input buffer at cycle 448, while the
+       backward pass of batch 0 still needs alpha - v_i up to about cycle 1008.
+     - serious
+     - The forward pass writes {P_(i-1), alpha - v_i} into one prefix word, so
+       the input buffer is free once the forward pass has read it.
+     - bench run ``workload``: back-to-back batches on every lane, every
+       inverse checked
+   * - R2
+     - Left-to-right exponentiation is 59 dependent products (about 660 cycles
+       of latency against 590) and queues totals that arrive every 56 cycles.
+     - serious
+     - Right-to-left exponentiation on two 2-stage multipliers, two totals in
+       flight, fixed latency below 100 cycles.
+     - unit bench of the top inverter (edge values, two in flight); bench
+       run ``workload`` (equal latency); placed timing of the inverter
+   * - R3
+     - At M = 6 the frame is 5 cycles while a 3-stage product takes 6 or 7,
+       and a goal fixed at 7 would not catch it.
+     - serious
+     - An extension product must complete within F = ceil(27 / M); M = 5 and
+       6 use a 2-stage multiplier. The goals follow the chosen M.
+     - bench figure ``inverse_interval_cycles``
+   * - R4
+     - Counters power up unknown and a reset in mid-count leaves counts that
+       the next trace would add to.
+     - serious
+     - Each lane zeroes its counters (128 cycles) and columns (256 cycles)
+       after every core reset, with ``in_ready`` low.
+     - bench run ``core_reset``; gate-level runs from random starts
+   * - R5
+     - A pause inside a batch leaves a value missing when its frame needs it.
+     - serious
+     - Pauses are allowed up to each beat's deadline. A missed deadline is an
+       underrun: the batch is dropped and flagged. (Settled again by case 2
+       of the second round.)
+     - bench runs ``pauses`` and ``errors``
+   * - R6
+     - A 601 x 376 um die leaves a 34 um spine in revision B and an 18 um pin
+       band, too small for the east pins.
+     - serious
+     - Die about 620 x 388 um (B 620 x 349), spines about 63 and 54 um, west
+       and east pins in the 39 um band that both spines cover.
+     - floorplan check script on both revisions; pin comparison A/B
+   * - R7
+     - About 1,410 wires cross the middle of the spine against 1,236 tracks
+       in B.
+     - moderate
+     - One shared bus each way between a lane and the top; cross-lane sums
+       accumulated along the spine.
+     - global-route overflow of the top in both revisions (*open*)
+   * - R8
+     - All lanes finish an inverse in the same cycle, and the egress takes two
+       a beat, so the latency would depend on the lane.
+     - moderate
+     - Replaced by case 1 of the second round.
+     - bench run ``workload``: equal latency for every batch
+   * - R9
+     - Registers behind a clock gate whose enable is low during reset never
+       see the synchronous reset.
+     - moderate
+     - The clock-gate wrapper enables the clock while the reset is asserted.
+     - four-state reset simulation (*open*)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - Slots at multiples of 7 make all eight lanes finish an inverse in the
+       same cycle, so four pairs need the 256-bit egress at once. Sending
+       them in turn makes latency depend on the lane.
+     - serious
+     - Lane L's slot opens at 56L + floor(L / 2). Lane pairs then finish in
+       successive cycles and every lane has the same latency.
+     - bench run ``workload`` (every inverse beat, equal latency)
+   * - 2
+     - A one-cycle pause on the valid/ready ingress inside a batch drops the
+       whole batch, although the forward pass reads beat 3 only 168 cycles
+       later. What happens to the rest of the batch was not said.
+     - serious
+     - Beat j may be taken up to T0 + 56j. Past that the batch is dropped and
+       flagged, and the rest of its eight beats are taken and discarded.
+     - bench runs ``pauses`` and ``errors``
+   * - 3
+     - Alpha had no defined arrival, and a new alpha would corrupt batches of
+       the previous operation still in their backward pass.
+     - serious
+     - Alpha comes in the inversion's command beat and is latched into each
+       batch at its first beat. The prefix word holds alpha - v_i, so the
+       backward pass needs no alpha.
+     - bench run with back-to-back inversions of different alphas
+   * - 4
+     - The top's tree balances its registers to the lanes' clock pins, so the
+       lanes' registers are later by the lanes' own insertion delay, which
+       only flat timing shows.
+     - serious
+     - The top's tree balances its registers against the lanes' registers,
+       using the lane's insertion delay from its views at each corner. The
+       lane's port budgets are half a period each way.
+     - flat timing across the levels (*open*)
