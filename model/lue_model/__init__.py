@@ -1,0 +1,2 @@
+from .field import P, Ext, NonCanonical
+from .block import Block, Beat, Inverse
