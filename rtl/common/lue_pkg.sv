@@ -57,11 +57,11 @@ package lue_pkg;
     // Both sums are formed side by side and a + b + 1 carries out exactly
     // when a + b >= p, so the select needs no compare.
     function automatic base_t base_add(base_t a, base_t b);
-        logic [31:0] sum;
+        base_t sum;
         logic [31:0] sum_plus_one;
-        sum = {1'b0, a} + {1'b0, b};
+        sum = a + b;
         sum_plus_one = {1'b0, a} + {1'b0, b} + 32'd1;
-        return sum_plus_one[31] ? sum_plus_one[30:0] : sum[30:0];
+        return sum_plus_one[31] ? sum_plus_one[30:0] : sum;
     endfunction
 
     // On a borrow we add p, which modulo 2^31 is a - b - 1.
