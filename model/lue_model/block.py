@@ -73,7 +73,7 @@ def table_row(batch, value):
 
 
 def sumcheck_position(row, k):
-    # the bit bound next sits at bit 0: row bits 3..k-1 first, then 0, 1, 2
+    # position bit 0 is the next bit to bind (row bits 3 to k - 1, then 0, 1, 2)
     return (row >> 3) | (row & 7) << (k - 3)
 
 
