@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+Niteroia-LUE is delivered as one hard macro, ``lue_top``, with the eight lane
+partitions inside it. The prover chip carries four of them beside its NTT and
+hash arrays. This page lists what the block expects of the chip around it.
+The ports and the protocol are in the interface document.
+
+Views
+-----
+
+Each revision is delivered as a routed database, GDS, an abstract LEF, one
+Liberty view for each corner, the final netlist, SPEF for each corner and the
+SDC of each mode. ``make handoff`` builds them under ``build/handoff/``.
+
+Clocks
+------
+
+=========  ========  =====================================================
+Clock      Period    Notes
+=========  ========  =====================================================
+clk        901 ps    core; the block's tree starts at the north pin
+clk_ring   10 ns     register ring; asynchronous to clk
+=========  ========  =====================================================
+
+In scan shift both clocks run at 10 ns. The chip must not stop ``clk`` while
+the block is in an operation, because the batch schedule is fixed in cycles.
+
+Resets
+------
+
+``rst_n`` and ``rst_ring_n`` are active low and may be asserted and released
+asynchronously. The minimum lengths are 16 ``clk`` cycles and 4 ``clk_ring``
+cycles. After ``rst_n`` is released the block clears its memories and takes no
+beat for up to 300 cycles. Either reset may be applied alone. ``test_mode``
+and ``scan_en`` must be held low in functional use.
+
+Neighbours
+----------
+
+* The ingress source (west) drives ``in_*`` from registers, with its output
+  delay at most 405 ps, and takes ``in_ready`` within 405 ps. It must meet the
+  beat deadlines inside a batch, or the batch is dropped and flagged.
+* The commitment engine (east) takes every egress beat in the cycle it is sent.
+  There is no back-pressure. Its input delay budget is 360 ps.
+* The challenge source (east) drives a one-cycle ``chal_valid`` pulse, with up
+  to 450 ps of delay, only after it has received both beats of a round.
+* The register ring (south) is a daisy chain on ``clk_ring`` with a budget of
+  4 ns each way. The block is one node with a latency of one cycle.
+
+Pins
+----
+
+Ingress pins are on the west edge and egress and challenge pins on the east
+edge, all inside the band of height that both revisions' spines cover. No west
+or east pin lies in the southern tenth of the outline. Clocks, resets and scan
+are on the north edge and the ring on the south edge. In revision B the west,
+east and north pins keep their offsets from the north-west corner and the ring
+pins keep their order on the new south edge.
+
+Power
+-----
+
+The block is fed at a regular array of bump sites on M9, which the chip's bump
+plan must match. M8 and M9 carry power inside the block's outline and must not
+be used by chip routing there. The chip may route over the block on no layer
+below M8. The static drop budget is 2% of the supply on each rail, of which
+the block uses 1.5% in its top and 0.5% in its lanes.
