@@ -137,7 +137,8 @@ COUNT
 ^^^^^
 
 Each of the N data beats holds eight slots, slot s in ``in_data[32s+31:32s]``.
-Bit 31 of a slot marks it valid and bits 11:0 hold a row index r. Every valid
+Bit 31 of a slot marks it valid and bits 11:0 hold a row index r. Bits 30:12
+are ignored. Every valid
 slot whose index is below 2^k increments the multiplicity of row r by one,
 modulo p. A valid slot with r >= 2^k sets the error flag INDEX_RANGE and is
 dropped. Invalid slots are ignored.
@@ -158,10 +159,14 @@ INVERT_TABLE and INVERT_QUERIES
 The data beats carry values v, eight a beat, in the slot layout above, with
 bits 30:0 holding a canonical base element. For INVERT_QUERIES, bit 31 marks a
 slot as counted in the query sum. For INVERT_TABLE, bit 31 is ignored. The
-block returns 1 / (alpha - v) for every value.
+block returns 1 / (alpha - v) for every value. Value j of a batch is slot
+j mod 8 of the batch's beat j div 8. Values, alpha and challenges must be
+canonical, and the outputs for an input that is not are not defined.
 
 Values are taken in batches of 64, eight beats each. INVERT_TABLE has 2^k / 64
-batches (8 to 64) and INVERT_QUERIES has B. Batch b goes to lane b mod 8. For
+batches (8 to 64) and INVERT_QUERIES has B. Batches are numbered from 0 in
+each command, and batch b goes to lane b mod 8. INVERT_QUERIES has no k, so
+its bits 11:8 are ignored. For
 the table, batch b holds the lane's local rows 64 (b div 8) to
 64 (b div 8) + 63 in order, so value j of the batch is row
 8 (64 (b div 8) + j) + (b mod 8). The table's inverses are kept in the lanes
@@ -192,7 +197,10 @@ cycles.
 
 **Query sum.** When the last inverse of INVERT_QUERIES has left, the block sends
 one QUERY_SUM beat with the sum of the inverses of all counted slots of all
-batches that were not dropped.
+batches of that command that were not dropped. Its tag is the number of
+batches that were not dropped. It is sent even when every batch was dropped,
+with a sum of zero, and not sent for B = 0. A dropped table batch leaves its
+rows of the inverse column as they were.
 
 SUMCHECK
 ^^^^^^^^
@@ -202,7 +210,8 @@ m is the multiplicity and t the inverse from the last INVERT_TABLE. It treats
 both columns as multilinear polynomials in the row bits. The rounds bind
 row bits 3, 4, and so on up to bit k - 1, and then bits 0, 1 and 2.
 
-First the multiplicities are copied out of the counters, which are cleared.
+First the multiplicities are copied out of the counters, and every counter of
+the block is cleared, whatever k is.
 Then, in each round j = 1 to k, with the columns halved by the rounds so far
 and bound in the pairs (m0, t0) with the current bit 0 and (m1, t1) with it 1:
 
@@ -215,9 +224,11 @@ After the last fold one FINAL beat carries m and t at the challenge point. A
 SUMCHECK needs a preceding INVERT_TABLE with the same k. Without one it works
 on whatever the inverse column holds, which after a core reset is zero.
 
-A challenge that arrives while the block is not waiting for one sets the error
-flag CHALLENGE and is ignored. A challenge that arrives while the block waits
-for one is always taken, in the cycle in which it arrives.
+The block waits for a challenge from the cycle after its ROUND_B beat has
+left until the challenge comes. A challenge that arrives while the block is
+not waiting for one, including in the cycle of the ROUND_B beat, sets the
+error flag CHALLENGE and is ignored. A challenge that arrives while the block
+waits for one is always taken, in the cycle in which it arrives.
 
 Data beats and commands at the wrong time
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -247,7 +258,7 @@ An inverse beat carries one inverse from each of lanes 2n and 2n + 1 (n = 0
 to 3). ``out_data[127:0]`` and ``out_tag[12:0]`` belong to lane 2n, and
 ``out_data[255:128]`` and ``out_tag[25:13]`` to lane 2n + 1. Each 13-bit half
 of the tag is ``{valid, batch[5:0], value[5:0]}``, where batch is b mod 64 and
-value is the value's place in its batch. A half that is not valid has zero
+value is the value's place in its batch. Tag bits 31:26 are zero. A half that is not valid has zero
 data. Lanes 2n and 2n + 1 produce their inverses in the same cycle of the
 frame, and the four pairs leave in successive cycles, pair 0 first. The two
 halves of one beat generally belong to different batches.
@@ -278,7 +289,8 @@ Address  Name         Access  Contents
                               challenge
 0x02     ERRORS       RW1C    one sticky flag a bit, see below
 0x03     QUERIES      RO      valid in-range indices counted since the core reset
-0x04     BATCHES      RO      batches inverted since the core reset, dropped ones not
+0x04     BATCHES      RO      table and query batches inverted since the core
+                              reset, dropped ones not
 0x05     SCRATCH      RW      read as written, reset to zero
 =======  ===========  ======  ========================================================
 
@@ -294,7 +306,7 @@ Bit  Flag         Set when
 4    BAD_CMD      an unknown opcode or a k outside 9 to 12
 ===  ===========  ==========================================================
 
-Writing 1 to a bit of ERRORS clears it. A flag that the core sets in the same
+QUERIES and BATCHES wrap at 2^32. Writing 1 to a bit of ERRORS clears it. A flag that the core sets in the same
 ring cycle in which it is cleared stays set.
 
 STATUS, ERRORS, QUERIES and BATCHES are copies that the core refreshes at
