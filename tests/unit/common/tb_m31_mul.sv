@@ -71,9 +71,11 @@ module tb_m31_mul;
         applied = 1'b1;
     endtask
 
-    logic [30:0] edges [12] = '{
+    // The last value is p itself, which the multiplier also takes as zero.
+    logic [30:0] edges [13] = '{
         31'd0, 31'd1, 31'd2, 31'h7fff_fffe, 31'h7fff_fffd, 31'h4000_0000,
-        31'h3fff_ffff, 31'h4000_0001, 31'h0001_0000, 31'h0000_ffff, 31'h7fff_0000, 31'h5555_5555
+        31'h3fff_ffff, 31'h4000_0001, 31'h0001_0000, 31'h0000_ffff, 31'h7fff_0000, 31'h5555_5555,
+        31'h7fff_ffff
     };
 
     initial begin
