@@ -1,0 +1,145 @@
+// Down bus arbiter and its registers. One transfer goes out a cycle, with a
+// fixed priority: TOTAL_INV, batch beats, COUNT deals, then the one pending
+// message (ALPHA, ABORT, SUMCHECK or CHALLENGE). Each lane column gets its own
+// copy of the bus registers, placed beside it, so every lane sees the same
+// transfer in the same cycle.
+//
+// A TOTAL_INV goes out at a fixed slot phase. The beat it meets is moved to a
+// one-entry skid and the beats behind it follow one cycle late until the
+// ingress pauses. The top places the TOTAL_INV phases far enough from every
+// slot that the beats delayed this way were all taken ahead of their
+// deadlines, which the assertions below check.
+module lue_down_bus
+    import lue_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic         total_valid,
+    input  logic [2:0]   total_lane,
+    input  ext_t         total_data,
+
+    input  logic         beat_valid,
+    input  logic         beat_critical,
+    input  logic [2:0]   beat_lane,
+    input  logic [15:0]  beat_info,
+    input  logic [255:0] beat_data,
+
+    input  logic         count_valid,
+    input  logic [7:0]   count_sel,
+    input  logic [255:0] count_data,
+
+    input  logic         message_valid,
+    input  logic [2:0]   message_op,
+    input  logic [7:0]   message_sel,
+    input  logic [15:0]  message_info,
+    input  logic [127:0] message_data,
+    output logic         message_taken,
+
+    output logic         dn_valid [4],
+    output logic [2:0]   dn_op [4],
+    output logic [7:0]   dn_sel [4],
+    output logic [15:0]  dn_info [4],
+    output logic [255:0] dn_data [4]
+);
+
+    logic         skid_valid;
+    logic         skid_critical;
+    logic [2:0]   skid_lane;
+    logic [15:0]  skid_info;
+    logic [255:0] skid_data;
+
+    logic         send_beat;
+    logic [2:0]   send_lane;
+    logic [15:0]  send_info;
+    logic [255:0] send_data;
+
+    logic         bus_valid;
+    logic [2:0]   bus_op;
+    logic [7:0]   bus_sel;
+    logic [15:0]  bus_info;
+    logic [255:0] bus_data;
+
+    // beat stream, straight or through the skid
+    assign send_beat = skid_valid | beat_valid;
+    assign send_lane = skid_valid ? skid_lane : beat_lane;
+    assign send_info = skid_valid ? skid_info : beat_info;
+    assign send_data = skid_valid ? skid_data : beat_data;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            skid_valid <= 1'b0;
+            skid_critical <= 1'b0;
+        end else if (total_valid | skid_valid) begin
+            skid_valid <= beat_valid;
+            skid_critical <= beat_critical;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((total_valid | skid_valid) & beat_valid) begin
+            skid_lane <= beat_lane;
+            skid_info <= beat_info;
+            skid_data <= beat_data;
+        end
+    end
+
+    // arbitration
+    always_comb begin
+        message_taken = 1'b0;
+        bus_valid = 1'b1;
+        bus_op = DN_NOP;
+        bus_sel = '0;
+        bus_info = '0;
+        bus_data = {128'd0, message_data};
+        if (total_valid) begin
+            bus_op = DN_TOTAL_INV;
+            bus_sel = 8'd1 << total_lane;
+            bus_data = {128'd0, total_data};
+        end else if (send_beat) begin
+            bus_op = DN_BEAT;
+            bus_sel = 8'd1 << send_lane;
+            bus_info = send_info;
+            bus_data = send_data;
+        end else if (count_valid) begin
+            bus_op = DN_COUNT;
+            bus_sel = count_sel;
+            bus_data = count_data;
+        end else if (message_valid) begin
+            message_taken = 1'b1;
+            bus_op = message_op;
+            bus_sel = message_sel;
+            bus_info = message_info;
+        end else begin
+            bus_valid = 1'b0;
+        end
+    end
+
+    // one register copy per lane column
+    for (genvar column = 0; column < 4; column++) begin : g_column
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                dn_valid[column] <= 1'b0;
+                dn_op[column] <= DN_NOP;
+                dn_sel[column] <= '0;
+            end else begin
+                dn_valid[column] <= bus_valid;
+                dn_op[column] <= bus_op;
+                dn_sel[column] <= bus_sel;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            dn_info[column] <= bus_info;
+            dn_data[column] <= bus_data;
+        end
+    end
+
+    // a beat at its deadline or a batch's first beat is never held back
+    assert property (@(posedge clk) disable iff (rst) total_valid |-> ~skid_valid);
+    assert property (@(posedge clk) disable iff (rst) (total_valid & beat_valid) |-> ~beat_critical);
+    assert property (@(posedge clk) disable iff (rst) skid_valid |-> ~(skid_critical | (beat_valid & beat_critical)));
+    // COUNT deals and batch beats belong to different operations
+    assert property (@(posedge clk) disable iff (rst) ~(count_valid & (beat_valid | skid_valid | total_valid)));
+
+endmodule

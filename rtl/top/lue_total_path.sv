@@ -1,0 +1,97 @@
+// Batch totals to the inverter and their inverses back to the down bus. The
+// lanes' totals never meet, since their slots are a spacing apart, so one
+// register takes whichever lane sent one. An inverse is held until its lane's
+// fixed slot phase and then goes out as TOTAL_INV.
+module lue_total_path
+    import lue_pkg::*;
+#(
+    parameter int OFFSET = 540
+) (
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic         lane_valid [8],
+    input  logic [2:0]   lane_op [8],
+    input  logic [255:0] lane_data [8],
+
+    output logic         inverter_valid,
+    output logic [2:0]   inverter_lane,
+    output ext_t         inverter_total,
+    input  logic         inverse_valid,
+    input  logic [2:0]   inverse_lane,
+    input  ext_t         inverse,
+
+    input  logic [8:0]   slot_count,
+    output logic         total_valid,
+    output logic [2:0]   total_lane,
+    output ext_t         total_data
+);
+
+    localparam int unsigned PERIOD = SLOT_PERIOD;
+    localparam int unsigned SPACING = SLOT_SPACING;
+
+    logic [7:0] total_seen;
+    logic       hold_valid;
+    logic [8:0] hold_phase;
+    logic       issue;
+
+    // the bus cycle of lane L's TOTAL_INV, one before it is at the lane
+    function automatic logic [8:0] phase_of(logic [2:0] lane);
+        return 9'((SPACING * int'(lane) + int'(lane) / 2 + OFFSET - 1) % PERIOD);
+    endfunction
+
+    // totals
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            total_seen[lane] = lane_valid[lane] & (lane_op[lane] == UP_TOTAL);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            inverter_valid <= 1'b0;
+        end else begin
+            inverter_valid <= |total_seen;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        inverter_lane <= '0;
+        inverter_total <= '0;
+        for (int lane = 0; lane < 8; lane++) begin
+            if (total_seen[lane]) begin
+                inverter_lane <= 3'(lane);
+                inverter_total <= lane_data[lane][127:0];
+            end
+        end
+    end
+
+    // inverses wait for their phase
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold_valid <= 1'b0;
+            issue <= 1'b0;
+        end else begin
+            if (inverse_valid) begin
+                hold_valid <= 1'b1;
+            end else if (issue) begin
+                hold_valid <= 1'b0;
+            end
+            issue <= (hold_valid & ~issue) & (slot_count == ((hold_phase == '0) ? 9'(PERIOD - 1) : hold_phase - 9'd1));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (inverse_valid) begin
+            total_lane <= inverse_lane;
+            total_data <= inverse;
+            hold_phase <= phase_of(inverse_lane);
+        end
+    end
+
+    assign total_valid = issue;
+
+    assert property (@(posedge clk) disable iff (rst) $onehot0(total_seen));
+    assert property (@(posedge clk) disable iff (rst) inverse_valid |-> ~hold_valid);
+
+endmodule
