@@ -17,31 +17,43 @@ module lue_total_inverter
     output ext_t       out_inverse
 );
 
-    localparam int INVERTER_LATENCY = 86;
+    localparam int INVERTER_LATENCY = 88;
 
     // Schedule, in slots of one context (two cycles each). The norm products
     // issue in slots 0 to 3, the exponent chains in slots 5 to 35 and the
-    // lift in slots 36 to 40. A product issued in slot s is read back in
-    // slot s + 1, so slot 41 only takes the last lift result.
-    localparam int SLOT_NORM_B = 0;
-    localparam int SLOT_NORM_A = 1;
-    localparam int SLOT_NORM_SUM = 3;
-    localparam int SLOT_SQUARE_FIRST = 5;
-    localparam int SLOT_ACC_FIRST = 7;
-    localparam int SLOT_SQUARE_LAST = 34;
-    localparam int SLOT_ACC_LAST = 35;
-    localparam int SLOT_CONJUGATE = 36;
-    localparam int SLOT_LIFT_A0 = 37;
-    localparam int SLOT_LIFT_A1 = 38;
-    localparam int SLOT_LIFT_B0 = 39;
-    localparam int SLOT_LIFT_B1 = 40;
-    localparam int SLOT_LAST = 41;
+    // lift in slots 37 to 41. A product issued in slot s is read back in
+    // slot s + 1, so slot 42 only takes the last lift result.
+    localparam logic [5:0] SLOT_NORM_B = 6'd0;
+    localparam logic [5:0] SLOT_NORM_A = 6'd1;
+    localparam logic [5:0] SLOT_NORM_SUM = 6'd3;
+    localparam logic [5:0] SLOT_SQUARE_FIRST = 6'd5;
+    localparam logic [5:0] SLOT_ACC_FIRST = 6'd7;
+    localparam logic [5:0] SLOT_SQUARE_LAST = 6'd34;
+    localparam logic [5:0] SLOT_ACC_LAST = 6'd35;
+    localparam logic [5:0] SLOT_INVERSE = 6'd36;
+    localparam logic [5:0] SLOT_CONJUGATE = 6'd37;
+    localparam logic [5:0] SLOT_LIFT_A0 = 6'd38;
+    localparam logic [5:0] SLOT_LIFT_A1 = 6'd39;
+    localparam logic [5:0] SLOT_LIFT_B0 = 6'd40;
+    localparam logic [5:0] SLOT_LIFT_B1 = 6'd41;
+    localparam logic [5:0] SLOT_LAST = 6'd42;
 
     logic phase;
     logic next_context;
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            phase <= 1'b0;
+            next_context <= 1'b0;
+        end else begin
+            phase <= ~phase;
+            next_context <= next_context ^ in_valid;
+        end
+    end
+
     // context state
     logic       busy [2];
+    logic       first_prep [2];
     logic [5:0] slot [2];
     logic       late [2];
     logic [2:0] lane [2];
@@ -54,50 +66,15 @@ module lue_total_inverter
     base_t      temp_u [2];
     base_t      temp_v [2];
 
-    // issue stage
-    logic       issue_valid;
-    logic [5:0] issue_slot;
-    base_t      op_m0a;
-    base_t      op_m0b;
-    base_t      op_m1a;
-    base_t      op_m1b;
-    logic       feed_m0a;
-    logic       feed_m0b_y0;
-    logic       feed_m0b_y1;
-    logic       feed_m1a;
-    logic       feed_m1b_y0;
-    logic       feed_m1b_y1;
-
-    // multipliers
-    base_t mul0_a;
-    base_t mul0_b;
-    base_t mul1_a;
-    base_t mul1_b;
-    base_t y0;
-    base_t y1;
-
-    logic finish;
-    logic finish_early;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            phase <= 1'b0;
-            next_context <= 1'b0;
-        end else begin
-            phase <= ~phase;
-            next_context <= next_context ^ in_valid;
-        end
-    end
-
     // Operand preparation, one cycle ahead of the context that owns the
     // next cycle.
     logic       prep_context;
     logic [5:0] prep_slot;
     logic       prep_active;
-    base_t      pair_first;
-    base_t      pair_second;
-    base_t      pair_sum;
-    base_t      pair_diff;
+    base_t      pair_first [2];
+    base_t      pair_second [2];
+    base_t      pair_sum [2];
+    base_t      pair_diff [2];
     base_t      neg_b0;
     base_t      neg_b1;
     base_t      next_m0a;
@@ -107,12 +84,18 @@ module lue_total_inverter
 
     assign prep_context = ~phase;
     assign prep_slot = slot[prep_context];
-    assign prep_active = busy[prep_context] && (prep_slot <= 6'(SLOT_LAST));
+    assign prep_active = busy[prep_context] && (prep_slot <= SLOT_LAST);
 
-    assign pair_first = (prep_slot == 6'(SLOT_NORM_B)) ? x_b0[prep_context] : x_a0[prep_context];
-    assign pair_second = (prep_slot == 6'(SLOT_NORM_B)) ? x_b1[prep_context] : x_a1[prep_context];
-    assign pair_sum = base_add(pair_first, pair_second);
-    assign pair_diff = base_sub(pair_first, pair_second);
+    // Each context has its own pre-adders, so that the context select comes
+    // after the adders and not ahead of them, and a flag register in place of
+    // the slot decode selects the pair.
+    for (genvar k = 0; k < 2; k++) begin : g_pre_add
+        assign pair_first[k] = first_prep[k] ? x_b0[k] : x_a0[k];
+        assign pair_second[k] = first_prep[k] ? x_b1[k] : x_a1[k];
+        assign pair_sum[k] = base_add(pair_first[k], pair_second[k]);
+        assign pair_diff[k] = base_sub(pair_first[k], pair_second[k]);
+    end
+
     assign neg_b0 = base_neg(x_b0[prep_context]);
     assign neg_b1 = base_neg(x_b1[prep_context]);
 
@@ -122,35 +105,38 @@ module lue_total_inverter
         next_m1a = norm1[prep_context];
         next_m1b = temp_v[prep_context];
         case (prep_slot)
-            6'(SLOT_NORM_B), 6'(SLOT_NORM_A): begin
-                next_m0a = pair_sum;
-                next_m0b = pair_diff;
-                next_m1a = pair_first;
-                next_m1b = pair_second;
+            SLOT_NORM_B, SLOT_NORM_A: begin
+                next_m0a = pair_sum[prep_context];
+                next_m0b = pair_diff[prep_context];
+                next_m1a = pair_first[prep_context];
+                next_m1b = pair_second[prep_context];
             end
-            6'(SLOT_NORM_SUM): begin
+            SLOT_NORM_SUM: begin
                 next_m0b = norm0[prep_context];
                 next_m1b = norm1[prep_context];
             end
-            6'(SLOT_SQUARE_FIRST): begin
+            SLOT_SQUARE_FIRST: begin
                 next_m0a = temp_u[prep_context];
             end
-            6'(SLOT_ACC_FIRST): begin
+            SLOT_ACC_FIRST: begin
                 next_m1a = temp_u[prep_context];
             end
-            6'(SLOT_LIFT_A0): begin
-                next_m0a = x_a0[prep_context];
-                next_m1a = x_a1[prep_context];
+            SLOT_CONJUGATE: begin
+                next_m1b = temp_u[prep_context];
             end
-            6'(SLOT_LIFT_A1): begin
+            SLOT_LIFT_A0: begin
+                next_m0a = x_a0[prep_context];
+                next_m1b = x_a1[prep_context];
+            end
+            SLOT_LIFT_A1: begin
                 next_m0a = x_a1[prep_context];
                 next_m1a = x_a0[prep_context];
             end
-            6'(SLOT_LIFT_B0): begin
+            SLOT_LIFT_B0: begin
                 next_m0a = neg_b0;
                 next_m1a = neg_b1;
             end
-            6'(SLOT_LIFT_B1): begin
+            SLOT_LIFT_B1: begin
                 next_m0a = neg_b1;
                 next_m1a = neg_b0;
             end
@@ -159,41 +145,83 @@ module lue_total_inverter
         endcase
     end
 
+    base_t op_m0a;
+    base_t op_m0b;
+    base_t op_m1a;
+    base_t op_m1b;
+
     always_ff @(posedge clk) begin
         op_m0a <= next_m0a;
         op_m0b <= next_m0b;
         op_m1a <= next_m1a;
         op_m1b <= next_m1b;
-        issue_slot <= prep_slot;
     end
 
-    // Feedback selects. The squaring chain takes its own result back, and
-    // the accumulating chain multiplies its result by the latest square.
+    // Feedback selects and post-add steps, decoded one cycle ahead. The
+    // squaring chain takes its own result back, and the accumulating chain
+    // multiplies its result by the latest square. Every multiplier input
+    // has one feedback source, so that its mux stays a 2:1 ahead of the
+    // first stage.
+    logic feed_m0a;
+    logic feed_m0b;
+    logic feed_m1a;
+    logic feed_m1b;
+    logic post_norm_rs;
+    logic post_norm_pq;
+    logic post_base_norm;
+    logic post_inverse;
+    logic post_lift;
+    logic post_word0;
+    logic post_word1;
+    logic post_word2;
+    logic finish;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            issue_valid <= 1'b0;
             feed_m0a <= 1'b0;
-            feed_m0b_y0 <= 1'b0;
-            feed_m0b_y1 <= 1'b0;
+            feed_m0b <= 1'b0;
             feed_m1a <= 1'b0;
-            feed_m1b_y0 <= 1'b0;
-            feed_m1b_y1 <= 1'b0;
+            feed_m1b <= 1'b0;
+            post_norm_rs <= 1'b0;
+            post_norm_pq <= 1'b0;
+            post_base_norm <= 1'b0;
+            post_inverse <= 1'b0;
+            post_lift <= 1'b0;
+            post_word0 <= 1'b0;
+            post_word1 <= 1'b0;
+            post_word2 <= 1'b0;
+            finish <= 1'b0;
         end else begin
-            issue_valid <= prep_active;
-            feed_m0a <= prep_active && (prep_slot > 6'(SLOT_SQUARE_FIRST)) && (prep_slot <= 6'(SLOT_SQUARE_LAST));
-            feed_m0b_y0 <= prep_active && (((prep_slot > 6'(SLOT_SQUARE_FIRST)) && (prep_slot <= 6'(SLOT_SQUARE_LAST)))
-                                           || (prep_slot == 6'(SLOT_LIFT_A0)));
-            feed_m0b_y1 <= prep_active && (prep_slot == 6'(SLOT_CONJUGATE));
-            feed_m1a <= prep_active && (prep_slot > 6'(SLOT_ACC_FIRST)) && (prep_slot <= 6'(SLOT_ACC_LAST));
-            feed_m1b_y0 <= prep_active && (prep_slot >= 6'(SLOT_ACC_FIRST)) && (prep_slot <= 6'(SLOT_ACC_LAST));
-            feed_m1b_y1 <= prep_active && ((prep_slot == 6'(SLOT_CONJUGATE)) || (prep_slot == 6'(SLOT_LIFT_A0)));
+            feed_m0a <= prep_active && (prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST);
+            feed_m0b <= prep_active && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST))
+                                        || (prep_slot == SLOT_LIFT_A0));
+            feed_m1a <= prep_active && (((prep_slot > SLOT_ACC_FIRST) && (prep_slot <= SLOT_ACC_LAST))
+                                        || (prep_slot == SLOT_LIFT_A0));
+            feed_m1b <= prep_active && (prep_slot >= SLOT_ACC_FIRST) && (prep_slot <= SLOT_ACC_LAST);
+            post_norm_rs <= prep_active && (prep_slot == SLOT_NORM_A);
+            post_norm_pq <= prep_active && (prep_slot == SLOT_NORM_A + 6'd1);
+            post_base_norm <= prep_active && (prep_slot == SLOT_NORM_SUM + 6'd1);
+            post_inverse <= prep_active && (prep_slot == SLOT_INVERSE);
+            post_lift <= prep_active && (prep_slot == SLOT_LIFT_A0);
+            post_word0 <= prep_active && (prep_slot == SLOT_LIFT_A1);
+            post_word1 <= prep_active && (prep_slot == SLOT_LIFT_B0);
+            post_word2 <= prep_active && (prep_slot == SLOT_LIFT_B1);
+            finish <= prep_active && (prep_slot == SLOT_LAST);
         end
     end
 
+    // multipliers
+    base_t mul0_a;
+    base_t mul0_b;
+    base_t mul1_a;
+    base_t mul1_b;
+    base_t y0;
+    base_t y1;
+
     assign mul0_a = feed_m0a ? y0 : op_m0a;
-    assign mul0_b = feed_m0b_y0 ? y0 : (feed_m0b_y1 ? y1 : op_m0b);
+    assign mul0_b = feed_m0b ? y0 : op_m0b;
     assign mul1_a = feed_m1a ? y1 : op_m1a;
-    assign mul1_b = feed_m1b_y0 ? y0 : (feed_m1b_y1 ? y1 : op_m1b);
+    assign mul1_b = feed_m1b ? y0 : op_m1b;
 
     lue_m31_mul #(.STAGES(2)) u_mul0 (
         .clk (clk),
@@ -210,55 +238,56 @@ module lue_total_inverter
     );
 
     // Post-adds of the context that owns this cycle. The norm is
-    // N0 = P + 2 (S - R) and N1 = 2 Q - (R + 4 S), where P = a0^2 - a1^2,
-    // Q = a0 a1, R = b0^2 - b1^2 and S = b0 b1 come back in slots 1 and 2.
-    logic  exec_context;
-    base_t sum_a;
+    // N0 = P + 2 (S - R) and N1 = 2 Q - (R + 4 S), where R = b0^2 - b1^2 and
+    // S = b0 b1 come back in slot 1, P = a0^2 - a1^2 and Q = a0 a1 in slot 2.
+    // R + 4 S and S - R wait in shared registers, since the other context
+    // is never in slot 1 at the same time.
     base_t sum_b;
     base_t diff_a;
     base_t diff_b;
     base_t post_sum;
     base_t post_diff;
-
-    assign exec_context = phase;
+    base_t norm_r4s;
+    base_t norm_s_r;
 
     always_comb begin
-        sum_a = y0;
         sum_b = y1;
         diff_a = y0;
         diff_b = y1;
-        case (issue_slot)
-            6'(SLOT_NORM_A): begin
-                sum_b = base_double(base_double(y1));
-                diff_a = y1;
-                diff_b = y0;
-            end
-            6'(SLOT_NORM_A + 1): begin
-                sum_b = base_double(temp_v[exec_context]);
-                diff_a = base_double(y1);
-                diff_b = temp_u[exec_context];
-            end
-            default: begin
-            end
-        endcase
+        if (post_norm_rs) begin
+            sum_b = base_double(base_double(y1));
+            diff_a = y1;
+            diff_b = y0;
+        end else if (post_norm_pq) begin
+            sum_b = base_double(norm_s_r);
+            diff_a = base_double(y1);
+            diff_b = norm_r4s;
+        end
     end
 
-    assign post_sum = base_add(sum_a, sum_b);
+    assign post_sum = base_add(y0, sum_b);
     assign post_diff = base_sub(diff_a, diff_b);
+
+    always_ff @(posedge clk) begin
+        if (post_norm_rs) begin
+            norm_r4s <= post_sum;
+            norm_s_r <= post_diff;
+        end
+    end
 
     for (genvar k = 0; k < 2; k++) begin : g_context
         logic capture;
         logic exec;
 
         assign capture = in_valid && (next_context == 1'(k));
-        assign exec = issue_valid && (exec_context == 1'(k));
+        assign exec = (phase == 1'(k));
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 busy[k] <= 1'b0;
             end else if (capture) begin
                 busy[k] <= 1'b1;
-            end else if (exec && (issue_slot == 6'(SLOT_LAST))) begin
+            end else if (exec && finish) begin
                 busy[k] <= 1'b0;
             end
         end
@@ -266,8 +295,10 @@ module lue_total_inverter
         always_ff @(posedge clk) begin
             if (capture) begin
                 slot[k] <= '0;
+                first_prep[k] <= 1'b1;
             end else if (prep_active && (prep_context == 1'(k))) begin
                 slot[k] <= slot[k] + 6'd1;
+                first_prep[k] <= 1'b0;
             end
         end
 
@@ -285,26 +316,19 @@ module lue_total_inverter
 
         // norm, base norm and lift factors
         always_ff @(posedge clk) begin
-            if (exec) begin
-                case (issue_slot)
-                    6'(SLOT_NORM_A): begin
-                        temp_u[k] <= post_sum;
-                        temp_v[k] <= post_diff;
-                    end
-                    6'(SLOT_NORM_A + 1): begin
-                        norm0[k] <= post_sum;
-                        norm1[k] <= post_diff;
-                    end
-                    6'(SLOT_NORM_SUM + 1): begin
-                        temp_u[k] <= post_sum;
-                    end
-                    6'(SLOT_LIFT_A0): begin
-                        temp_u[k] <= y0;
-                        temp_v[k] <= y1;
-                    end
-                    default: begin
-                    end
-                endcase
+            if (exec && post_norm_pq) begin
+                norm0[k] <= post_sum;
+                norm1[k] <= post_diff;
+            end
+            if (exec && post_base_norm) begin
+                temp_u[k] <= post_sum;
+            end
+            if (exec && post_inverse) begin
+                temp_u[k] <= y1;
+            end
+            if (exec && post_lift) begin
+                temp_u[k] <= y0;
+                temp_v[k] <= y1;
             end
         end
     end
@@ -312,29 +336,26 @@ module lue_total_inverter
     // Result words. The lift products of the b half use -b0 and -b1, so
     // every word is one sum or difference of the two products.
     always_ff @(posedge clk) begin
-        if (issue_valid) begin
-            case (issue_slot)
-                6'(SLOT_LIFT_A1): begin
-                    out_inverse[31:0] <= {1'b0, post_sum};
-                end
-                6'(SLOT_LIFT_B0): begin
-                    out_inverse[63:32] <= {1'b0, post_diff};
-                end
-                6'(SLOT_LIFT_B1): begin
-                    out_inverse[95:64] <= {1'b0, post_sum};
-                end
-                6'(SLOT_LAST): begin
-                    out_inverse[127:96] <= {1'b0, post_diff};
-                end
-                default: begin
-                end
-            endcase
+        if (post_word0) begin
+            out_inverse[31:0] <= {1'b0, post_sum};
+        end
+        if (post_word1) begin
+            out_inverse[63:32] <= {1'b0, post_diff};
+        end
+        if (post_word2) begin
+            out_inverse[95:64] <= {1'b0, post_sum};
+        end
+        if (finish) begin
+            out_inverse[127:96] <= {1'b0, post_diff};
         end
     end
 
     // Fixed latency. A context that started one cycle late finishes one
     // cycle late, so the early one waits a cycle before out_valid.
-    assign finish = issue_valid && (issue_slot == 6'(SLOT_LAST));
+    logic finish_late;
+    logic finish_early;
+
+    assign finish_late = late[phase];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -342,15 +363,15 @@ module lue_total_inverter
             out_valid <= 1'b0;
             out_lane <= '0;
         end else begin
-            finish_early <= finish && !late[exec_context];
-            out_valid <= (finish && late[exec_context]) || finish_early;
+            finish_early <= finish && !finish_late;
+            out_valid <= (finish && finish_late) || finish_early;
             if (finish) begin
-                out_lane <= lane[exec_context];
+                out_lane <= lane[phase];
             end
         end
     end
 
-    // A total needs a free context, so totals must be at least 43 cycles
+    // A total needs a free context, so totals must be at least 44 cycles
     // apart.
     always_ff @(posedge clk) begin
         if (!rst && in_valid) begin
