@@ -57,20 +57,21 @@ module lue_sumcheck (
     localparam int INV_EVEN = 2;
     localparam int INV_ODD = 3;
 
+    // The states that hold the pool are 1xxx, so active is a register bit.
     typedef enum logic [3:0] {
-        CLEAR,
-        IDLE,
-        COPY,
-        ROUND,
-        ROUND_DRAIN,
-        ROUND_REPORT,
-        WAIT,
-        FOLD,
-        FOLD_DRAIN,
-        FOLD_END,
-        FINAL_READ,
-        FINAL_LOAD,
-        FINAL_REPORT
+        IDLE = 4'b0000,
+        WAIT = 4'b0001,
+        CLEAR = 4'b0010,
+        COPY = 4'b0011,
+        FOLD_END = 4'b0100,
+        FINAL_READ = 4'b0101,
+        FINAL_LOAD = 4'b0110,
+        FINAL_REPORT = 4'b0111,
+        ROUND = 4'b1000,
+        ROUND_DRAIN = 4'b1001,
+        ROUND_REPORT = 4'b1010,
+        FOLD = 4'b1011,
+        FOLD_DRAIN = 4'b1100
     } state_t;
 
     state_t                state;
@@ -209,34 +210,43 @@ module lue_sumcheck (
 
     assign busy = (state != IDLE) && (state != WAIT);
     assign clearing = (state == CLEAR);
-    assign active = round_mode || fold_mode;
+    assign active = state[3];
     assign round_valid = (state == ROUND_REPORT);
     assign final_valid = (state == FINAL_REPORT);
 
     // counter copy
     // Word w of both banks is read at step 2w and written as two rows at
-    // steps 2w + 2 (half 0) and 2w + 3 (half 1).
+    // steps 2w + 2 (half 0) and 2w + 3 (half 1). The write strobe, address and
+    // data come straight from registers, because they fan out to both macros.
     logic             copy_write;
     logic [7:0]       copy_write_address;
-    logic [1:0][61:0] copy_word;
-    base_t [1:0]      copy_value;
+    base_t [1:0]      copy_low;
+    base_t [1:0]      copy_high;
 
     assign copy_read = {2{(state == COPY) && !count[8] && !count[0]}};
     assign copy_address = count[7:1];
-    assign copy_write = (state == COPY) && (count >= 9'd2);
-    assign copy_write_address = count[7:0] - 8'd2;
 
     always_ff @(posedge clk) begin
-        for (int b = 0; b < 2; b++) begin
-            if (copy_data_valid[b]) begin
-                copy_word[b] <= {copy_data[b][62:32], copy_data[b][30:0]};
-            end
+        if (rst) begin
+            copy_write <= 1'b0;
+        end else begin
+            copy_write <= (state == COPY) && (count != 9'd0) && (count != COPY_LAST);
         end
     end
 
-    always_comb begin
+    always_ff @(posedge clk) begin
+        copy_write_address <= count[7:0] - 8'd1;
+    end
+
+    // half 1 moves down after half 0 is written
+    always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
-            copy_value[b] = count[0] ? copy_word[b][61:31] : copy_word[b][30:0];
+            if (copy_data_valid[b]) begin
+                copy_low[b] <= copy_data[b][30:0];
+                copy_high[b] <= copy_data[b][62:32];
+            end else begin
+                copy_low[b] <= copy_high[b];
+            end
         end
     end
 
@@ -446,7 +456,7 @@ module lue_sumcheck (
                 column_address[c] = read_address;
             end
             if (copy_write && c < 2) begin
-                column_write_data[c] = ext_from_base(copy_value[c]);
+                column_write_data[c] = ext_from_base(copy_low[c]);
             end else begin
                 column_write_data[c] = write_data;
             end
