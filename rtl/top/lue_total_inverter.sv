@@ -17,12 +17,12 @@ module lue_total_inverter
     output ext_t       out_inverse
 );
 
-    localparam int INVERTER_LATENCY = 88;
+    localparam int INVERTER_LATENCY = 86;
 
     // Schedule, in slots of one context (two cycles each). The norm products
     // issue in slots 0 to 3, the exponent chains in slots 5 to 35 and the
-    // lift in slots 37 to 41. A product issued in slot s is read back in
-    // slot s + 1, so slot 42 only takes the last lift result.
+    // lift in slots 35 to 40. A product issued in slot s is read back in
+    // slot s + 1, so slot 41 only takes the last lift result.
     localparam logic [5:0] SLOT_NORM_B = 6'd0;
     localparam logic [5:0] SLOT_NORM_A = 6'd1;
     localparam logic [5:0] SLOT_NORM_SUM = 6'd3;
@@ -30,13 +30,12 @@ module lue_total_inverter
     localparam logic [5:0] SLOT_ACC_FIRST = 6'd7;
     localparam logic [5:0] SLOT_SQUARE_LAST = 6'd34;
     localparam logic [5:0] SLOT_ACC_LAST = 6'd35;
-    localparam logic [5:0] SLOT_INVERSE = 6'd36;
-    localparam logic [5:0] SLOT_CONJUGATE = 6'd37;
-    localparam logic [5:0] SLOT_LIFT_A0 = 6'd38;
-    localparam logic [5:0] SLOT_LIFT_A1 = 6'd39;
-    localparam logic [5:0] SLOT_LIFT_B0 = 6'd40;
-    localparam logic [5:0] SLOT_LIFT_B1 = 6'd41;
-    localparam logic [5:0] SLOT_LAST = 6'd42;
+    localparam logic [5:0] SLOT_CONJUGATE = 6'd36;
+    localparam logic [5:0] SLOT_LIFT_A0 = 6'd37;
+    localparam logic [5:0] SLOT_LIFT_A1 = 6'd38;
+    localparam logic [5:0] SLOT_LIFT_B0 = 6'd39;
+    localparam logic [5:0] SLOT_LIFT_B1 = 6'd40;
+    localparam logic [5:0] SLOT_LAST = 6'd41;
 
     logic phase;
     logic next_context;
@@ -122,7 +121,8 @@ module lue_total_inverter
                 next_m1a = temp_u[prep_context];
             end
             SLOT_CONJUGATE: begin
-                next_m1b = temp_u[prep_context];
+                next_m0b = temp_v[prep_context];
+                next_m1b = norm1[prep_context];
             end
             SLOT_LIFT_A0: begin
                 next_m0a = x_a0[prep_context];
@@ -161,7 +161,9 @@ module lue_total_inverter
     // squaring chain takes its own result back, and the accumulating chain
     // multiplies its result by the latest square. Every multiplier input
     // has one feedback source, so that its mux stays a 2:1 ahead of the
-    // first stage.
+    // first stage. For that, c0 = N0 n^-1 is formed as (N0 s30) acc29 on
+    // the squaring multiplier, beside acc30 = n^-1 and then N1 n^-1 on the
+    // other.
     logic feed_m0a;
     logic feed_m0b;
     logic feed_m1a;
@@ -169,7 +171,7 @@ module lue_total_inverter
     logic post_norm_rs;
     logic post_norm_pq;
     logic post_base_norm;
-    logic post_inverse;
+    logic post_acc;
     logic post_lift;
     logic post_word0;
     logic post_word1;
@@ -185,23 +187,23 @@ module lue_total_inverter
             post_norm_rs <= 1'b0;
             post_norm_pq <= 1'b0;
             post_base_norm <= 1'b0;
-            post_inverse <= 1'b0;
+            post_acc <= 1'b0;
             post_lift <= 1'b0;
             post_word0 <= 1'b0;
             post_word1 <= 1'b0;
             post_word2 <= 1'b0;
             finish <= 1'b0;
         end else begin
-            feed_m0a <= prep_active && (prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST);
-            feed_m0b <= prep_active && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST))
+            feed_m0a <= prep_active && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST))
+                                        || (prep_slot == SLOT_CONJUGATE));
+            feed_m0b <= prep_active && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_ACC_LAST))
                                         || (prep_slot == SLOT_LIFT_A0));
-            feed_m1a <= prep_active && (((prep_slot > SLOT_ACC_FIRST) && (prep_slot <= SLOT_ACC_LAST))
-                                        || (prep_slot == SLOT_LIFT_A0));
+            feed_m1a <= prep_active && (prep_slot > SLOT_ACC_FIRST) && (prep_slot <= SLOT_LIFT_A0);
             feed_m1b <= prep_active && (prep_slot >= SLOT_ACC_FIRST) && (prep_slot <= SLOT_ACC_LAST);
             post_norm_rs <= prep_active && (prep_slot == SLOT_NORM_A);
             post_norm_pq <= prep_active && (prep_slot == SLOT_NORM_A + 6'd1);
             post_base_norm <= prep_active && (prep_slot == SLOT_NORM_SUM + 6'd1);
-            post_inverse <= prep_active && (prep_slot == SLOT_INVERSE);
+            post_acc <= prep_active && (prep_slot == SLOT_ACC_LAST);
             post_lift <= prep_active && (prep_slot == SLOT_LIFT_A0);
             post_word0 <= prep_active && (prep_slot == SLOT_LIFT_A1);
             post_word1 <= prep_active && (prep_slot == SLOT_LIFT_B0);
@@ -323,8 +325,8 @@ module lue_total_inverter
             if (exec && post_base_norm) begin
                 temp_u[k] <= post_sum;
             end
-            if (exec && post_inverse) begin
-                temp_u[k] <= y1;
+            if (exec && post_acc) begin
+                temp_v[k] <= y1;
             end
             if (exec && post_lift) begin
                 temp_u[k] <= y0;
@@ -371,7 +373,7 @@ module lue_total_inverter
         end
     end
 
-    // A total needs a free context, so totals must be at least 44 cycles
+    // A total needs a free context, so totals must be at least 43 cycles
     // apart.
     always_ff @(posedge clk) begin
         if (!rst && in_valid) begin
