@@ -1,0 +1,54 @@
+# Synthesis of one level with gatesyn, driven by the variables of tools.mk
+
+proc env_list { name } {
+    if { [info exists ::env($name)] } {
+        return $::env($name)
+    }
+    return {}
+}
+
+set top $::env(SYNTH_TOP)
+set out_dir $::env(SYNTH_OUT_DIR)
+file mkdir $out_dir
+
+# libraries, slow corner, the first sets the units
+foreach lib [env_list SYNTH_LIBS] {
+    read_liberty $lib
+}
+set_dont_use [env_list SYNTH_DONT_USE]
+
+# same registers and polarity as the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set_thread_count $::env(SYNTH_THREADS)
+
+set rtl_options {}
+foreach dir [env_list SYNTH_INCLUDE_DIRS] {
+    lappend rtl_options -include $dir
+}
+foreach box [env_list SYNTH_BLACKBOXES] {
+    lappend rtl_options -blackbox $box
+}
+read_rtl -top $top {*}$rtl_options {*}[env_list SYNTH_FILES]
+link_design
+
+# constraints may source the sign-off helper
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Instantiated clock gates are kept even where their enable is constant, because
+# scan and the reset hold some of them open.
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if { [llength $gates] > 0 } {
+    set_dont_touch $gates
+}
+puts "clock gates kept: [llength $gates]"
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_netlist $out_dir/$top.v
