@@ -1,0 +1,191 @@
+# Niteroia-LUE implementation flow: synthesis, then place and route of the
+# lane and the top through the OpenROAD flow scripts
+#
+#   make lane              lane of revision A to placement, with its views
+#   make top               top of revision A to placement
+#   make place LEVEL=lue_top REVISION=b
+#
+# A stage runs again only when the content of its inputs changes.
+
+LEVEL ?= lue_lane
+REVISION ?= a
+THREADS ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build/$(LEVEL)-$(REVISION)
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
+CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+LANE_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/views
+
+include tools/tools.mk
+
+# the level's settings, read here to stamp them
+DESIGN_CONFIG := $(CONFIG)
+include $(CONFIG)
+
+# sources and constraints
+DESIGN_JSON ?= $(ROOT)/designs/$(LEVEL).json
+SDC ?= $(firstword $(wildcard $(ROOT)/constraints/$(LEVEL)/func.sdc) $(ROOT)/build/sdc/$(LEVEL).sdc)
+json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
+RTL_FILES = $(addprefix $(ROOT)/,$(call json_list,files))
+RTL_INCLUDES = $(addprefix $(ROOT)/,$(call json_list,inc))
+
+# slow corner libraries: LVT first, so that flops and clock buffers are LVT
+VT_GROUPS := AO INVBUF OA SEQ SIMPLE
+vt_libs = $(foreach group,$(VT_GROUPS),$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_*.lib*)))
+MACRO_LIBS_SLOW = $(foreach name,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(LIB_DIR)/$(name).lib)
+ifeq ($(LEVEL),lue_top)
+MACRO_LIBS_SLOW += $(LANE_VIEWS)/lue_lane_slow.lib
+SYNTH_BLACKBOXES = lue_lane
+endif
+
+SYNTH_TOP = $(LEVEL)
+SYNTH_FILES = $(RTL_FILES)
+SYNTH_INCLUDE_DIRS = $(RTL_INCLUDES)
+SYNTH_LIBS = $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT) $(MACRO_LIBS_SLOW)
+SYNTH_SDC = $(SDC)
+SYNTH_OUT_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_OUT_DIR)/$(LEVEL).v
+
+# cells kept out: the platform's list, DFFHQx4 which has no scan twin, and
+# flops other than LVT
+PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+FLOW_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE = $(FLOW_DONT_USE) DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) REVISION=$(REVISION) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE=$(SDC) \
+	SYNTH_NETLIST_FILES=$(NETLIST) LANE_VIEWS=$(LANE_VIEWS) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# A stamp holds the sums of a stage's input files and the values of its
+# settings. It is rewritten only when they change, so that make sees a new
+# date only then.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+.PHONY: all lane top synth floorplan place cts grt views timing image check clean FORCE
+
+all: lane top
+
+lane:
+	$(MAKE) LEVEL=lue_lane REVISION=$(REVISION) place views check
+
+top:
+	$(MAKE) LEVEL=lue_top REVISION=$(REVISION) place check
+
+# synthesis
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha1: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(DESIGN_JSON) \
+		$(filter $(ROOT)/%,$(SYNTH_LIBS)),SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_BLACKBOXES)
+
+$(NETLIST): $(STAMPS)/synth.sha1
+	@mkdir -p $(SYNTH_OUT_DIR)
+	@echo "synthesis of $(LEVEL), log in $(SYNTH_OUT_DIR)/synth.log"
+	@$(SYNTH) > $(SYNTH_OUT_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_OUT_DIR)/synth.log
+
+# floorplan: outline, pins, macros, taps, power grid and the scan flop swap
+FLOORPLAN_HOOKS = $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(TAPCELL_TCL) \
+	$(POST_FLOORPLAN_TCL) $(wildcard $(ROOT)/flow/common/pins.tcl $(ROOT)/flow/common/macros.tcl)
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYERS \
+	MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE SCAN_ENABLE \
+	ASAP7_USE_VT CORNERS FLOW_DONT_USE ADDITIONAL_LEFS ADDITIONAL_LIBS
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha1: FORCE
+	$(call content_stamp,$(STAMPS)/synth.sha1 $(SDC) $(FLOORPLAN_HOOKS),$(FLOORPLAN_SETTINGS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha1 $(NETLIST)
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# placement, with the scan chains stitched after global placement
+PLACE_HOOKS = $(POST_GLOBAL_PLACE_TCL)
+PLACE_SETTINGS = PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SCAN_CHAINS \
+	SCAN_MAX_LENGTH SCAN_NOT_LAST SCAN_BUFFER
+
+place: $(BUILD)/$(LEVEL)_placed.def
+
+$(STAMPS)/place.sha1: FORCE
+	$(call content_stamp,$(STAMPS)/floorplan.sha1 $(PLACE_HOOKS),$(PLACE_SETTINGS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha1 $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(BUILD)/$(LEVEL)_placed.def: $(RESULTS)/3_place.odb
+	DESIGN_DB=$< DESIGN_DEF=$@ $(PNR) $(ROOT)/flow/common/write_def.tcl
+
+# clock tree and global route, where time allows
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha1: FORCE
+	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha1 $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# the lane's abstract and timing views, one session for each corner
+VIEW_CORNERS = slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lue_lane_$(corner).lib) $(LANE_VIEWS)/lue_lane.lef
+
+$(LANE_VIEWS)/views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(LANE_VIEWS)/lue_lane.lef: $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	DESIGN_DB=$< VIEW_LEF=$@ $(PNR) $(ROOT)/flow/common/write_lef.tcl
+
+$(LANE_VIEWS)/lue_lane_%.lib: $(RESULTS)/3_place.odb $(LANE_VIEWS)/views.sdc
+	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEWS)/views.sdc VIEW_LIB=$@ \
+		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/write_views.tcl
+
+# floorplan and scan targets held against the placed layout
+check: $(BUILD)/$(LEVEL)_placed.def
+	python3 scripts/check_floorplan.py --level $(LEVEL) --revision $(REVISION) \
+		--def $< --log $(BUILD)/logs/asap7/$(LEVEL)/base/3_3_place_gp.log \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+clean:
+	rm -rf $(BUILD)
+
+# placed timing and a picture
+TIMING_SDC = $(SDC) $(wildcard $(ROOT)/constraints/$(LEVEL)/mode_func.sdc)
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+
+timing: $(BUILD)/timing_place.txt
+
+$(BUILD)/timing_place.txt: $(RESULTS)/3_place.odb
+	DESIGN_DB=$< TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' LIB_DIR=$(LIB_DIR) \
+		$(PNR) $(ROOT)/flow/common/report_timing.tcl > $@ 2>&1 || { tail $@; exit 1; }
+	@grep -E '^(tns|wns|worst slack|cells|flavour)' $@
+
+image: $(BUILD)/$(LEVEL)_placed.png
+
+$(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< DESIGN_IMAGE=$@ IMAGE_LEFS='$(IMAGE_LEFS)' \
+		IMAGE_RESOLUTION=0.1 openroad -no_init -gui -exit $(ROOT)/flow/common/save_image.tcl > $(BUILD)/image.log 2>&1

@@ -1,0 +1,46 @@
+# Placed timing of the functional mode at the slow corner
+
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+    }
+}
+foreach library $::env(EXTRA_LIBS) {
+    read_liberty $library
+}
+
+read_db $::env(DESIGN_DB)
+foreach sdc $::env(TIMING_SDC) {
+    read_sdc $sdc
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+report_units
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_design_area
+
+# cell count by threshold flavour
+set counts [dict create L 0 R 0 SL 0 other 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" } {
+        continue
+    }
+    if { [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] } {
+        dict incr counts $flavour
+    } else {
+        dict incr counts other
+    }
+    incr total
+}
+puts "cells $total"
+dict for {flavour count} $counts {
+    puts [format "flavour %-5s %6d %5.1f%%" $flavour $count [expr { 100.0 * $count / max(1, $total) }]]
+}
