@@ -140,7 +140,7 @@ module lue_final_rounds
     end
 
     always_ff @(posedge clk) begin
-        if (load) begin
+        if (rst || load) begin
             folding <= 1'b0;
             round <= '0;
             term <= '0;

@@ -20,9 +20,10 @@ module lue_total_inverter
     localparam int INVERTER_LATENCY = 86;
 
     // Schedule, in slots of one context (two cycles each). The norm products
-    // issue in slots 0 to 3, the exponent chains in slots 5 to 35 and the
-    // lift in slots 35 to 40. A product issued in slot s is read back in
-    // slot s + 1, so slot 41 only takes the last lift result.
+    // issue in slots 0 to 3, the exponent chains in slots 5 to 35, and the
+    // conjugate and lift products in slots 35 to 40. A product issued in
+    // slot s is read back in slot s + 1, so slot 41 only takes the last lift
+    // result.
     localparam logic [5:0] SLOT_NORM_B = 6'd0;
     localparam logic [5:0] SLOT_NORM_A = 6'd1;
     localparam logic [5:0] SLOT_NORM_SUM = 6'd3;
