@@ -441,6 +441,9 @@ module lue_sumcheck (
         end
     end
 
+    // A macro never gets a read and a write in one cycle.
+    assert property (@(posedge clk) disable iff (rst) (read_request & write_request) == '0);
+
     // macro ports
     always_comb begin
         for (int c = 0; c < 4; c++) begin

@@ -512,7 +512,7 @@ module tb_sumcheck;
         $display("tb_sumcheck k 12: round passes%s", cycle_list(round_cycles));
         $display("tb_sumcheck k 12: challenge to next round or final%s", cycle_list(fold_cycles));
 
-        // reset in the middle of a pass, then the cleared inverse column
+        // reset in the middle of a pass, then the whole inverse column cleared
         load_counts(0);
         table_log2 = 4'd12;
         start = 1'b1;
@@ -521,7 +521,7 @@ module tb_sumcheck;
         repeat (1500) cycle();
         reset_unit();
         load_counts(2);
-        run_sumcheck(10);
+        run_sumcheck(12);
         load_counts(2);
         load_inverses(128);
         run_sumcheck(11);
