@@ -72,7 +72,6 @@ module lue_final_rounds
     } tag_t;
 
     tag_t issue_tag;
-    tag_t read_tag;
     tag_t operand_tag;
     tag_t mul_tag [3];
     tag_t acc_tag;
@@ -88,7 +87,7 @@ module lue_final_rounds
     assign issue_tag.last = group_end;
 
     assign acc_tag = mul_tag[2];
-    assign pipe_empty = !read_tag.valid && !operand_tag.valid && !mul_tag[0].valid && !mul_tag[1].valid
+    assign pipe_empty = !operand_tag.valid && !mul_tag[0].valid && !mul_tag[1].valid
                         && !mul_tag[2].valid;
 
     // sequencer
@@ -186,7 +185,7 @@ module lue_final_rounds
         end
     end
 
-    // Read stage. A round reads m at the term's x and t at its y, a fold
+    // Read ports. A round reads m at the term's x and t at its y, a fold
     // reads the folded column at y.
     logic [1:0] read_coeff_m;
     logic [2:0] element_even;
@@ -200,15 +199,14 @@ module lue_final_rounds
     assign element_even = {pair, 1'b0};
     assign element_odd = {pair, 1'b1};
 
-    always_ff @(posedge clk) begin
-        m_even <= m_word[element_even][read_coeff_m];
-        m_odd <= m_word[element_odd][read_coeff_m];
-        t_even <= t_word[element_even][term[1:0]];
-        t_odd <= t_word[element_odd][term[1:0]];
-    end
+    assign m_even = m_word[element_even][read_coeff_m];
+    assign m_odd = m_word[element_odd][read_coeff_m];
+    assign t_even = t_word[element_even][term[1:0]];
+    assign t_odd = t_word[element_odd][term[1:0]];
 
-    // Operand stage. Group g2 takes 2 x1 - x0 on both sides, a fold takes
-    // r times x1 - x0 and then one times x0.
+    // Operands, registered ahead of the multiplier. Group g2 takes
+    // 2 x1 - x0 on both sides, a fold takes r times x1 - x0 and then one
+    // times x0.
     base_t m_difference;
     base_t t_difference;
     base_t next_a;
@@ -216,19 +214,19 @@ module lue_final_rounds
     base_t operand_a;
     base_t operand_b;
 
-    assign m_difference = base_sub(read_tag.folding ? m_odd : base_double(m_odd), m_even);
-    assign t_difference = base_sub(read_tag.folding ? t_odd : base_double(t_odd), t_even);
+    assign m_difference = base_sub(issue_tag.folding ? m_odd : base_double(m_odd), m_even);
+    assign t_difference = base_sub(issue_tag.folding ? t_odd : base_double(t_odd), t_even);
 
     always_comb begin
-        if (read_tag.folding) begin
-            next_a = read_tag.init ? 31'd1 : r_word[read_tag.x];
-            if (read_tag.group == 2'd0) begin
-                next_b = read_tag.init ? m_even : m_difference;
+        if (issue_tag.folding) begin
+            next_a = issue_tag.init ? 31'd1 : r_word[issue_tag.x];
+            if (issue_tag.group == 2'd0) begin
+                next_b = issue_tag.init ? m_even : m_difference;
             end else begin
-                next_b = read_tag.init ? t_even : t_difference;
+                next_b = issue_tag.init ? t_even : t_difference;
             end
         end else begin
-            case (read_tag.group)
+            case (issue_tag.group)
                 2'd0: begin
                     next_a = m_even;
                     next_b = t_even;
@@ -252,14 +250,12 @@ module lue_final_rounds
 
     always_ff @(posedge clk) begin
         if (rst || load) begin
-            read_tag <= '0;
             operand_tag <= '0;
             mul_tag[0] <= '0;
             mul_tag[1] <= '0;
             mul_tag[2] <= '0;
         end else begin
-            read_tag <= issue_tag;
-            operand_tag <= read_tag;
+            operand_tag <= issue_tag;
             mul_tag[0] <= operand_tag;
             mul_tag[1] <= mul_tag[0];
             mul_tag[2] <= mul_tag[1];
