@@ -1,9 +1,12 @@
 // Register ring node of the block, on clk_ring. Every packet is registered
 // and forwarded in the next cycle; a packet whose hop count has run out and
-// that is not yet served is served here.
+// that is not yet served is served here. The node also synchronizes the ring
+// reset for itself and the ring half of the crossings.
 module lue_ring_node (
     input  logic        clk_ring,
-    input  logic        rst_ring,
+    input  logic        rst_ring_n,
+    input  logic        test_mode,
+    output logic        rst_ring,
 
     input  logic        ring_in_valid,
     input  logic        ring_in_write,
@@ -34,10 +37,27 @@ module lue_ring_node (
     localparam logic [7:0] ADDR_BATCHES = 8'h04;
     localparam logic [7:0] ADDR_SCRATCH = 8'h05;
 
+    logic        rst_sync;
+    logic        rst_q;
     logic        valid_q;
     logic        target;
     logic [31:0] scratch;
     logic [31:0] read_value;
+
+    // One register past the synchronizer, so that a packet in the third
+    // cycle after the release is still dropped.
+    lue_reset_sync u_reset_sync (
+        .clk      (clk_ring),
+        .rst_n    (rst_ring_n),
+        .test_mode(test_mode),
+        .rst      (rst_sync)
+    );
+
+    always_ff @(posedge clk_ring) begin
+        rst_q <= rst_sync;
+    end
+
+    assign rst_ring = rst_sync | rst_q;
 
     assign target = ring_in_valid & ~ring_in_done & (ring_in_hop == 4'd0);
 

@@ -49,8 +49,6 @@ module lue_top
     logic rst;
     logic lane_rst_q;
     logic lane_rst;
-    logic ring_rst_sync;
-    logic ring_rst_q;
     logic ring_rst;
 
     // down bus, one registered copy per lane column
@@ -352,21 +350,6 @@ module lue_top
     // the top's own chains are stitched by the flow
     assign scan_out[55:48] = '0;
 
-    // ring reset, one register past the synchronizer so that a packet in
-    // the third cycle after the release is still dropped
-    lue_reset_sync u_ring_reset (
-        .clk      (clk_ring),
-        .rst_n    (rst_ring_n),
-        .test_mode(test_mode),
-        .rst      (ring_rst_sync)
-    );
-
-    always_ff @(posedge clk_ring) begin
-        ring_rst_q <= ring_rst_sync;
-    end
-
-    assign ring_rst = ring_rst_sync | ring_rst_q;
-
     // up buses
     for (genvar lane = 0; lane < 8; lane++) begin : g_collect
         lue_up_collect u_collect (
@@ -640,6 +623,8 @@ module lue_top
 
     lue_ring_node u_ring_node (
         .clk_ring      (clk_ring),
+        .rst_ring_n    (rst_ring_n),
+        .test_mode     (test_mode),
         .rst_ring      (ring_rst),
         .ring_in_valid (ring_in_valid),
         .ring_in_write (ring_in_write),
