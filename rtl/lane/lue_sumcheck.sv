@@ -327,12 +327,28 @@ module lue_sumcheck (
         .result      (result)
     );
 
-    // round sums
-    // The three sums rotate with every product, so the adder always takes
-    // sum_0 and after each pair they are back in order g(0), g(1), g(2).
+    // one adder for the round sums and the folds
     ext_t sum_0;
     ext_t sum_1;
     ext_t sum_2;
+    ext_t addend;
+    ext_t result_sum;
+
+    always_comb begin
+        if (round_mode) begin
+            addend = sum_0;
+        end else if (result_tag[0]) begin
+            addend = column_read_data[INV_EVEN];
+        end else begin
+            addend = column_read_data[MULT_EVEN];
+        end
+    end
+
+    assign result_sum = ext_add(addend, result);
+
+    // round sums
+    // The three sums rotate with every product, so the adder always takes
+    // sum_0 and after each pair they are back in order g(0), g(1), g(2).
 
     always_ff @(posedge clk) begin
         if (round_begin) begin
@@ -342,7 +358,7 @@ module lue_sumcheck (
         end else if (round_mode && result_valid) begin
             sum_0 <= sum_1;
             sum_1 <= sum_2;
-            sum_2 <= ext_add(sum_0, result);
+            sum_2 <= result_sum;
         end else if (state == FINAL_LOAD) begin
             sum_0 <= column_read_data[MULT_EVEN];
             sum_1 <= column_read_data[INV_EVEN];
@@ -362,9 +378,7 @@ module lue_sumcheck (
     logic       write_inverse;
     logic       write_odd;
     logic [7:0] write_address;
-    ext_t       fold_sum;
 
-    assign fold_sum = ext_add(result_tag[0] ? column_read_data[INV_EVEN] : column_read_data[MULT_EVEN], result);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -390,7 +404,7 @@ module lue_sumcheck (
             write_inverse <= result_tag[0];
             write_odd <= writeback_pair[0];
             write_address <= {1'b0, writeback_pair[7:1]};
-            write_data <= fold_sum;
+            write_data <= result_sum;
         end else if (!busy && table_inverse_valid) begin
             write_valid <= 1'b1;
             write_inverse <= 1'b1;

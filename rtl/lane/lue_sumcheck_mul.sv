@@ -1,8 +1,10 @@
 // Extension-field multiplier of the sumcheck unit, on the lane's pool of base
-// multipliers. A product takes its operands in one cycle and can start again
-// ceil(9 / M) cycles later. The Karatsuba pre-adds fill a slot register that
-// hands M base products a cycle to the pool, and the nine products come back
-// into capture registers and go through four stages of post-adds.
+// multipliers. A product takes its operands in one cycle, the next one can
+// start ceil(9 / M) cycles later, and the result leaves with its tag
+// ceil(9 / M) + MUL_STAGES + 6 cycles after the start (12 at M = 4). The
+// Karatsuba pre-adds fill a slot register that hands M base products a cycle
+// to the pool, and the nine products come back into capture registers and go
+// through four stages of post-adds.
 module lue_sumcheck_mul
     import lue_pkg::*;
 #(
@@ -47,6 +49,7 @@ module lue_sumcheck_mul
         end
     end
 
+    // early_valid leads result_valid by one cycle
     assign early_valid = chain[DEPTH - 2][TAG_BITS];
     assign early_tag = chain[DEPTH - 2][TAG_BITS-1:0];
     assign result_valid = chain[DEPTH - 1][TAG_BITS];
