@@ -107,6 +107,8 @@ module lue_core_monitor
       end
     endcase
     status_copy.set($realtime, value, mask);
+    core_state_text = $sformatf("state %s, opcode %02h, batch %0d of %0d, beat %0d, round %0d step %0d",
+                                state.name(), op_code, next_batch, op_batches, beats_taken, sc_round, sc_step);
     core_idle = (state == IDLE);
     core_in_reset = (state == RESET);
     core_clearing = (state == CLEARING);
@@ -655,9 +657,17 @@ module lue_core_monitor
       if (state != CLEARING) check_ready();
 
       if (in_valid && in_ready === 1'b1 && state != CLEARING) begin
+        if (state == IDLE) begin
+          ready_low_until = cycle;
+          ready_high_from = cycle + READY_TOLERANCE;
+        end
         if (in_cmd) begin
           if (state == IDLE) start_command(in_data);
-          else if (state == COUNTING || state == INVERTING) flag(ERR_BAD_BEAT, "command inside an operation");
+          else if (state == COUNTING || state == INVERTING) begin
+            flag(ERR_BAD_BEAT, "command inside an operation");
+            if (state == COUNTING && ready_high_from < cycle + READY_TOLERANCE)
+              ready_high_from = cycle + READY_TOLERANCE;
+          end
           else fail($sformatf("cycle %0d: command taken in state %s", cycle, state.name()));
         end else begin
           if (state == IDLE) flag(ERR_BAD_BEAT, "data beat with no operation");

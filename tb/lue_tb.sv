@@ -1,10 +1,11 @@
 // Self-checking top-level testbench of lue_top
 module lue_tb;
-  import lue_field_pkg::*;
-  import lue_tb_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  import lue_field_pkg::*;
+  import lue_tb_pkg::*;
 
   logic clk = 0;
   logic clk_ring = 0;
@@ -174,8 +175,8 @@ module lue_tb;
   initial begin
     #1;
     while (core_cycle < watchdog_cycles) #(1000.0 * period_ns);
-    fail($sformatf("watchdog: test %s still running at cycle %0d (%0d ops done, idle %b)", test_name,
-                   core_cycle, operations_done, core_idle));
+    fail($sformatf("watchdog: test %s still running at cycle %0d, %0d operations done, %s", test_name,
+                   core_cycle, operations_done, core_state_text));
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -1,9 +1,10 @@
 // Constants, random source, reporting and shared records of the lue_top testbench
 package lue_tb_pkg;
-  import lue_field_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  import lue_field_pkg::*;
 
   // Schedule at LANE_MULTIPLIERS = 4
   localparam int FRAME = 7;
