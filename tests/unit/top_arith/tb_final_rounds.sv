@@ -291,9 +291,9 @@ module tb_final_rounds;
                            ignored_challenges));
         end
         if (errors != 0) begin
-            $fatal(1, "FAIL: %0d errors", errors);
+            $fatal(1, "FAILED: %0d errors", errors);
         end
-        $display("PASS: %0d rounds and %0d final pairs checked, %0d stray challenges ignored", rounds_checked,
+        $display("tb_final_rounds PASSED: %0d rounds and %0d final pairs checked, %0d stray challenges ignored", rounds_checked,
                  finals_checked, ignored_challenges);
         $finish;
     end

@@ -188,9 +188,9 @@ module tb_total_inverter;
             fail($sformatf("%0d results checked, %0d zeros", checked, zeros_checked));
         end
         if (errors != 0) begin
-            $fatal(1, "FAIL: %0d errors", errors);
+            $fatal(1, "FAILED: %0d errors", errors);
         end
-        $display("PASS: %0d inverses checked at latency %0d", checked, dut.INVERTER_LATENCY);
+        $display("tb_total_inverter PASSED: %0d inverses checked at latency %0d", checked, dut.INVERTER_LATENCY);
         $finish;
     end
 
