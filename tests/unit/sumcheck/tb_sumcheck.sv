@@ -217,10 +217,7 @@ module tb_sumcheck;
     int   now = 0;
     int   start_time;
     int   challenge_time;
-    int   round_begin_time;
-    int   copy_cycles;
     int   round_cycles [$];
-    int   fold_cycles [$];
 
     function automatic string cycle_list(int values [$]);
         string text;
@@ -250,12 +247,8 @@ module tb_sumcheck;
         end
     end
 
-    // pass lengths, from the unit's round start
     always @(posedge clk) begin
         now <= now + 1;
-        if (u_dut.round_begin === 1'b1) begin
-            round_begin_time <= now + 1;
-        end
     end
 
     task automatic cycle();
@@ -384,12 +377,7 @@ module tb_sumcheck;
             ext_t g1;
             ext_t g2;
             wait_for(0, cycles);
-            if (round == 1) begin
-                copy_cycles = round_begin_time - start_time;
-            end else begin
-                fold_cycles.push_back(round_begin_time - challenge_time);
-            end
-            round_cycles.push_back(now - round_begin_time);
+            round_cycles.push_back(now - ((round == 1) ? start_time : challenge_time));
 
             // expected part of the round
             g0 = '0;
@@ -446,7 +434,7 @@ module tb_sumcheck;
         end
 
         wait_for(1, cycles);
-        fold_cycles.push_back(now - challenge_time);
+        round_cycles.push_back(now - challenge_time);
         if (final_m !== model_m[0] || final_t !== model_t[0]) begin
             fail($sformatf("k %0d final: got %h %h, expected %h %h", k, final_m, final_t, model_m[0], model_t[0]));
         end
@@ -506,11 +494,9 @@ module tb_sumcheck;
             end
         end
         round_cycles.delete();
-        fold_cycles.delete();
         run_sumcheck(12);
-        $display("tb_sumcheck k 12: copy %0d cycles", copy_cycles);
-        $display("tb_sumcheck k 12: round passes%s", cycle_list(round_cycles));
-        $display("tb_sumcheck k 12: challenge to next round or final%s", cycle_list(fold_cycles));
+        $display("tb_sumcheck k 12: cycles from start to round 1, then from each challenge to the next round or final:%s",
+                 cycle_list(round_cycles));
 
         // reset in the middle of a pass, then the whole inverse column cleared
         load_counts(0);
