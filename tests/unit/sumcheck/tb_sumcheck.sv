@@ -207,7 +207,8 @@ module tb_sumcheck;
         return add_e(sub_e(term0, term1), term2);
     endfunction
 
-    // columns as the bench expects them, by local row
+    // columns as the bench expects them, by local row; the folds work in place,
+    // so the inverse column of one sumcheck is the folded one of the last
     ext_t model_m [512];
     ext_t model_t [512];
     ext_t inverse_table [512];
@@ -342,8 +343,9 @@ module tb_sumcheck;
         challenge = 'x;
     endtask
 
-    // One full sumcheck of the lane's 2^(k-3) local rows.
-    task automatic run_sumcheck(input int k);
+    // A sumcheck of the lane's 2^(k-3) local rows, left after round stop_after
+    // without its challenge if that comes before the last round.
+    task automatic run_sumcheck(input int k, input int stop_after = 0);
         int   size;
         int   cycles;
         ext_t claim;
@@ -416,6 +418,10 @@ module tb_sumcheck;
             if (round_valid !== 1'b0 || busy !== 1'b0) begin
                 fail("round_valid or busy still high");
             end
+            if (round == stop_after) begin
+                inverse_table = model_t;
+                return;
+            end
 
             // challenge after a pause, then the fold
             repeat ($urandom() % 20) cycle();
@@ -432,6 +438,7 @@ module tb_sumcheck;
             end
             size = size / 2;
         end
+        inverse_table = model_t;
 
         wait_for(1, cycles);
         round_cycles.push_back(now - challenge_time);
@@ -497,6 +504,12 @@ module tb_sumcheck;
         run_sumcheck(12);
         $display("tb_sumcheck k 12: cycles from start to round 1, then from each challenge to the next round or final:%s",
                  cycle_list(round_cycles));
+
+        // a new start while a challenge is awaited works on the folded columns
+        load_counts(0);
+        run_sumcheck(10, 2);
+        load_counts(0);
+        run_sumcheck(10);
 
         // reset in the middle of a pass, then the whole inverse column cleared
         load_counts(0);
