@@ -101,10 +101,12 @@ $(NETLIST): $(STAMPS)/synth.sha1
 
 # floorplan: outline, pins, macros, taps, power grid and the scan flop swap
 FLOORPLAN_HOOKS = $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(TAPCELL_TCL) \
-	$(POST_FLOORPLAN_TCL) $(wildcard $(ROOT)/flow/common/pins.tcl $(ROOT)/flow/common/macros.tcl)
+	$(POST_FLOORPLAN_TCL) $(wildcard $(ROOT)/flow/common/pins.tcl $(ROOT)/flow/common/macros.tcl) \
+	$(ROOT)/flow/common/floorplan.mk $(filter $(ROOT)/%,$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS))
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYERS \
 	MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE SCAN_ENABLE \
-	ASAP7_USE_VT CORNERS FLOW_DONT_USE ADDITIONAL_LEFS ADDITIONAL_LIBS
+	ASAP7_USE_VT CORNERS FLOW_DONT_USE ADDITIONAL_LEFS ADDITIONAL_LIBS CHANNEL EDGE_X EDGE_Y \
+	LANE_WIDTH LANE_HEIGHT SPINE PIN_BAND SIDE_PIN_LAYERS EDGE_PIN_LAYERS BUMP_PITCH
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -188,4 +190,4 @@ image: $(BUILD)/$(LEVEL)_placed.png
 
 $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< DESIGN_IMAGE=$@ IMAGE_LEFS='$(IMAGE_LEFS)' \
-		IMAGE_RESOLUTION=0.1 openroad -no_init -gui -exit $(ROOT)/flow/common/save_image.tcl > $(BUILD)/image.log 2>&1
+		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image.log 2>&1

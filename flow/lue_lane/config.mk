@@ -21,12 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # outline, revision B loses the southern tenth of the top to the NTT array
-ifeq ($(REVISION),b)
-export LANE_HEIGHT = 147.15
-else
-export LANE_HEIGHT = 163.08
-endif
-export LANE_WIDTH = 148.176
+include $(FLOW_DIR)/common/floorplan.mk
 export CORE_MARGIN_X = 0.864
 export CORE_MARGIN_Y = 0.81
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
@@ -56,6 +51,7 @@ export SCAN_CHAINS = clk:0:6
 export SCAN_MAX_LENGTH = 2500
 export SCAN_ENABLE = scan_en
 export SCAN_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_NOT_LAST = *.meta*
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -1,0 +1,62 @@
+# Top of the block: eight hardened lanes in two rows around the spine
+
+REVISION ?= a
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = lue_top
+export DESIGN_NICKNAME = lue_top
+export PLATFORM = asap7
+
+# libraries, with the lane's own views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+LANE_VIEWS ?= $(FLOW_DIR)/../build/lue_lane-$(REVISION)/views
+MACRO_NAMES = fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/lue_lane.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(LANE_VIEWS)/lue_lane_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/lue_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/lue_lane_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline. Revision B gives the southern tenth of A's height to the NTT array,
+# with shorter lanes and a narrower spine.
+include $(FLOW_DIR)/common/floorplan.mk
+export DIE_HEIGHT := $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT)) + $(SPINE) }")
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0.54 0.54 $(shell awk "BEGIN { print $(DIE_WIDTH) - 0.54 }") \
+	$(shell awk "BEGIN { print $(DIE_HEIGHT) - 0.54 }")
+export SIDE_PIN_LAYERS = M4 M6
+export EDGE_PIN_LAYERS = M5 M7
+
+# routing, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# floorplan hooks
+export IO_CONSTRAINTS = $(FLOW_DIR)/lue_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/lue_top/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/lue_top/pdn.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export TAP_DISTANCE = 25
+export BUMP_PITCH = 20.0
+
+# scan, chains 48 to 54 on the core clock and 55 on the ring clock
+export SCAN_CHAINS = clk:48:7 clk_ring:55:1
+export SCAN_MAX_LENGTH = 2500
+export SCAN_ENABLE = scan_en
+export SCAN_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_NOT_LAST = *.meta*
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

@@ -1,0 +1,52 @@
+# Lanes in two rows of four, the south row mirrored so that every lane's pins
+# face the spine. Lane pair n (lanes 2n and 2n + 1) shares column n.
+
+source $::env(FLOW_DIR)/common/macros.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set height [expr { [[$block getDieArea] dy] / double($dbu) }]
+set width [expr { [[$block getDieArea] dx] / double($dbu) }]
+set lane_width $::env(LANE_WIDTH)
+set lane_height $::env(LANE_HEIGHT)
+set pitch [expr { $lane_width + $::env(CHANNEL) }]
+set north_y [expr { $height - $::env(EDGE_Y) - $lane_height }]
+set south_y $::env(EDGE_Y)
+
+set lanes [instances_of lue_lane]
+if { [llength $lanes] != 8 } {
+    error "top: expected 8 lanes, found [llength $lanes]"
+}
+foreach name $lanes {
+    if { ![regexp {u_lane_([0-7])$} $name -> number] } {
+        error "top: lane instance $name has no number"
+    }
+    set x [expr { $::env(EDGE_X) + ($number / 2) * $pitch }]
+    if { $number % 2 == 0 } {
+        put_macro $name $x $north_y R0
+    } else {
+        put_macro $name $x $south_y MX
+    }
+}
+
+proc blockage { block dbu x1 y1 x2 y2 soft } {
+    set box [odb::dbBlockage_create $block [expr { round($x1 * $dbu) }] \
+        [expr { round($y1 * $dbu) }] [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]]
+    if { $soft } {
+        $box setSoft
+    }
+}
+
+# Channels between lanes, and the strips beside the outer lanes, take only
+# repeaters and the pins' wiring, so they get soft blockages. Hard ones would
+# hold the rows' end caps.
+foreach row_y [list $north_y $south_y] {
+    for { set column 0 } { $column < 3 } { incr column } {
+        set x1 [expr { $::env(EDGE_X) + $column * $pitch + $lane_width }]
+        blockage $block $dbu $x1 $row_y [expr { $x1 + $::env(CHANNEL) }] \
+            [expr { $row_y + $lane_height }] 1
+    }
+    set east_edge [expr { $::env(EDGE_X) + 3 * $pitch + $lane_width }]
+    blockage $block $dbu 0 $row_y $::env(EDGE_X) [expr { $row_y + $lane_height }] 1
+    blockage $block $dbu $east_edge $row_y $width [expr { $row_y + $lane_height }] 1
+}
