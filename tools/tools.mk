@@ -24,3 +24,8 @@ SYNTH = SYNTH_TOP='$(SYNTH_TOP)' \
 
 # place and route runs OpenROAD scripts
 PNR = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
+
+# four-state simulation of a unit bench: $(call SIM_RUN,TOP,FILES), seeded by SEED
+SEED ?= 1
+SIM_EXE ?= poppy
+SIM_RUN = $(SIM_EXE) sim --threads 1 --seed $(SEED) --top $(1) $(2)
