@@ -8,6 +8,7 @@ module lue_crossbar (
     input  logic         rst,
     input  logic [3:0]   k,
     input  logic         load,
+    input  logic         load_ready,
     input  logic [255:0] in_data,
     output logic         load_spread,
     output logic         holding,
@@ -106,8 +107,10 @@ module lue_crossbar (
         end
     end
 
+    // rows follow in_data whenever a beat may be taken; without a take the
+    // pending mask is empty and they are not read
     always_ff @(posedge clk) begin
-        if (load) begin
+        if (load_ready) begin
             for (int s = 0; s < 8; s++) begin
                 row[s] <= in_data[32 * s +: 12];
             end

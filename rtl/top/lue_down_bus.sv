@@ -136,10 +136,10 @@ module lue_down_bus
     end
 
     // a beat at its deadline or a batch's first beat is never held back
-    assert property (@(posedge clk) disable iff (rst) total_valid |-> ~skid_valid);
-    assert property (@(posedge clk) disable iff (rst) (total_valid & beat_valid) |-> ~beat_critical);
-    assert property (@(posedge clk) disable iff (rst) skid_valid |-> ~(skid_critical | (beat_valid & beat_critical)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) total_valid |-> ~skid_valid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (total_valid & beat_valid) |-> ~beat_critical);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_valid |-> ~(skid_critical | (beat_valid & beat_critical)));
     // COUNT deals and batch beats belong to different operations
-    assert property (@(posedge clk) disable iff (rst) ~(count_valid & (beat_valid | skid_valid | total_valid)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(count_valid & (beat_valid | skid_valid | total_valid)));
 
 endmodule

@@ -110,7 +110,7 @@ module lue_egress
     end
 
     // at most one source of the merge in a cycle
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         $onehot0({side_valid, pair_valid[3], pair_valid[2], pair_valid[1], pair_valid[0]}));
 
 endmodule

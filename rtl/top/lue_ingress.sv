@@ -132,6 +132,7 @@ module lue_ingress
     logic         batch_end;
     logic         last_batch;
     logic         batch_kept_now;
+    logic         batch_kept_q;
 
     // messages
     logic         alpha_pending;
@@ -164,6 +165,7 @@ module lue_ingress
         .rst         (rst),
         .k           (k_q),
         .load        (take_data & (state == ST_COUNT)),
+        .load_ready  (ready_q & (state == ST_COUNT)),
         .in_data     (in_data),
         .load_spread (load_spread),
         .holding     (holding),
@@ -283,7 +285,7 @@ module lue_ingress
                 end
             end
             ST_DRAIN: begin
-                if (outstanding == '0) begin
+                if ((outstanding == '0) & ~batch_kept_q) begin
                     state_next = queries_op ? ST_QUERY_SUM : ST_FINISH;
                 end
             end
@@ -319,9 +321,10 @@ module lue_ingress
         end
     end
 
-    // ingress register
+    // Loaded whenever in_ready is high, so that its enable does not wait for
+    // in_valid. The value of a cycle without a take is never used.
     always_ff @(posedge clk) begin
-        if (take) begin
+        if (ready_q) begin
             data_q <= in_data;
         end
     end
@@ -377,9 +380,11 @@ module lue_ingress
             if (batch_end) begin
                 in_batch <= 1'b0;
                 batch_index <= batch_index + 16'd1;
-                if (batch_kept_now) begin
-                    batch_kept <= batch_kept + 16'd1;
-                end
+
+            end
+
+            if (batch_kept_q) begin
+                batch_kept <= batch_kept + 16'd1;
             end
 
             if (state == ST_FINISH) begin
@@ -393,9 +398,17 @@ module lue_ingress
     // batches in flight between their last beat and their last inverse
     always_ff @(posedge clk) begin
         if (rst) begin
+            batch_kept_q <= 1'b0;
+        end else begin
+            batch_kept_q <= batch_kept_now;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
             outstanding <= '0;
         end else begin
-            outstanding <= outstanding + 8'(batch_kept_now) - 8'($countones(batch_done));
+            outstanding <= outstanding + 8'(batch_kept_q) - 8'($countones(batch_done));
         end
     end
 
@@ -473,7 +486,7 @@ module lue_ingress
             if (fresh) begin
                 queries <= queries + 32'(fresh_count);
             end
-            if (batch_kept_now) begin
+            if (batch_kept_q) begin
                 batches <= batches + 32'd1;
             end
         end
@@ -502,8 +515,8 @@ module lue_ingress
     assign clearing = state == ST_CLEAR;
 
     // a held COUNT beat is released exactly when in_ready said so
-    assert property (@(posedge clk) disable iff (rst) (ready_q & holding) |-> release_now);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready_q & holding) |-> release_now);
     // a beat is never dropped into an underrun of the batch it belongs to
-    assert property (@(posedge clk) disable iff (rst) underrun |-> ~take_data);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) underrun |-> ~take_data);
 
 endmodule

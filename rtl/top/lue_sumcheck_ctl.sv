@@ -70,6 +70,7 @@ module lue_sumcheck_ctl
     logic       lane_round;
     logic       start_pending;
     logic       wait_pending;
+    logic       wait_late;
     ext_t       value_0;
     ext_t       value_1;
     ext_t       value_2;
@@ -83,8 +84,10 @@ module lue_sumcheck_ctl
             round <= '0;
             start_pending <= 1'b0;
             wait_pending <= 1'b0;
+            wait_late <= 1'b0;
         end else begin
             wait_pending <= 1'b0;
+            wait_late <= wait_pending;
             case (state)
                 SC_IDLE: begin
                     if (start) begin
@@ -178,9 +181,9 @@ module lue_sumcheck_ctl
     assign top_load = (state == SC_FINALS) & finals_ready;
     assign top_challenge_valid = (state == SC_CHALLENGE) & challenge_taken & ~lane_round;
 
-    // The source may answer in the cycle after it sees ROUND_B, so waiting
-    // starts with that beat on the output, two cycles after the merge.
-    assign wait_start = wait_pending;
+    // ROUND_B is on the output two cycles after this unit offers it, and the
+    // wait begins in the cycle after that
+    assign wait_start = wait_late;
 
     // egress beats
     always_comb begin

@@ -40,11 +40,13 @@ module lue_top
     output logic [31:0]  ring_out_data
 );
 
-    // Bus cycle of a TOTAL_INV after its batch's first beat was taken. It
-    // follows the lane's total (T0 + 451 at the up port), the inverter's 86
-    // cycles and the hold register, and lies 35 cycles past a slot phase,
-    // where no beat can be at its deadline.
-    localparam int TOTAL_INV_OFFSET = 540;
+    // Cycle in which a TOTAL_INV is at the lane's port, counted from the cycle
+    // its batch's first beat was taken. The lane's total is at the up port at
+    // T0 + 451 and the inverse is held from T0 + 540 with the inverter's 86
+    // cycles, so 548 leaves the lane 7 cycles of slack, and the lane takes it
+    // on a frame boundary (T0 + 3 + 7i). The bus cycle before it lies 42 to 45
+    // cycles past a slot phase, where no beat is at its deadline.
+    localparam int TOTAL_INV_OFFSET = 548;
 
     logic rst;
     logic lane_rst_q;
@@ -646,7 +648,7 @@ module lue_top
         .clear_mask    (clear_mask)
     );
 
-    assert property (@(posedge clk) disable iff (rst) ~(ingress_message_valid & sum_message_valid));
-    assert property (@(posedge clk) disable iff (rst) ~(ingress_side_valid & sum_side_valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(ingress_message_valid & sum_message_valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(ingress_side_valid & sum_side_valid));
 
 endmodule

@@ -5,7 +5,7 @@
 module lue_total_path
     import lue_pkg::*;
 #(
-    parameter int OFFSET = 540
+    parameter int OFFSET = 548
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -35,7 +35,7 @@ module lue_total_path
     logic [8:0] hold_phase;
     logic       issue;
 
-    // the bus cycle of lane L's TOTAL_INV, one before it is at the lane
+    // bus cycle of lane L's TOTAL_INV, one before it is at the lane's port
     function automatic logic [8:0] phase_of(logic [2:0] lane);
         return 9'((SPACING * int'(lane) + int'(lane) / 2 + OFFSET - 1) % PERIOD);
     endfunction
@@ -91,7 +91,9 @@ module lue_total_path
 
     assign total_valid = issue;
 
-    assert property (@(posedge clk) disable iff (rst) $onehot0(total_seen));
-    assert property (@(posedge clk) disable iff (rst) inverse_valid |-> ~hold_valid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(total_seen));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) inverse_valid |-> ~hold_valid);
+    // an inverse that missed its phase would wait a whole period
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) inverse_valid |-> ##[1:SPACING] issue);
 
 endmodule
