@@ -104,7 +104,7 @@ FLOORPLAN_HOOKS = $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(TAPCELL_
 	$(POST_FLOORPLAN_TCL) $(wildcard $(ROOT)/flow/common/pins.tcl $(ROOT)/flow/common/macros.tcl) \
 	$(ROOT)/flow/common/floorplan.mk $(filter $(ROOT)/%,$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS))
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYERS \
-	MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE SCAN_ENABLE \
+	MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE SCAN_ENABLE POWER_PIN_LAYER \
 	ASAP7_USE_VT CORNERS FLOW_DONT_USE ADDITIONAL_LEFS ADDITIONAL_LIBS CHANNEL EDGE_X EDGE_Y \
 	LANE_WIDTH LANE_HEIGHT SPINE PIN_BAND SIDE_PIN_LAYERS EDGE_PIN_LAYERS BUMP_PITCH
 
@@ -118,6 +118,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha1 $(NETLIST)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
+	DESIGN_DB=$@ DESIGN_DEF=$(BUILD)/$(LEVEL)_floorplan.def $(PNR) $(ROOT)/flow/common/write_def.tcl
 
 # placement, with the scan chains stitched after global placement
 PLACE_HOOKS = $(POST_GLOBAL_PLACE_TCL)
@@ -166,10 +167,13 @@ $(LANE_VIEWS)/lue_lane_%.lib: $(RESULTS)/3_place.odb $(LANE_VIEWS)/views.sdc
 		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/write_views.tcl
 
 # floorplan and scan targets held against the placed layout
+CHECK_LEFS = $(IMAGE_LEFS)
+
 check: $(BUILD)/$(LEVEL)_placed.def
-	python3 scripts/check_floorplan.py --level $(LEVEL) --revision $(REVISION) \
-		--def $< --log $(BUILD)/logs/asap7/$(LEVEL)/base/3_3_place_gp.log \
-		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	python3 scripts/check_floorplan.py --level $(LEVEL) --revision $(REVISION) --def $< \
+		--floorplan $(BUILD)/$(LEVEL)_floorplan.def --lef $(CHECK_LEFS) \
+		--max-layer $(MAX_ROUTING_LAYER) --power-pins $(POWER_PIN_LAYER) \
+		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }")
 
 clean:
 	rm -rf $(BUILD)

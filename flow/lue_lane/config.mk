@@ -33,6 +33,7 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYERS = M5 M3
+export POWER_PIN_LAYER = M6
 
 # floorplan hooks
 export IO_CONSTRAINTS = $(FLOW_DIR)/lue_lane/pins.tcl

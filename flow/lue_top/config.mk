@@ -33,6 +33,7 @@ export EDGE_PIN_LAYERS = M5 M7
 # routing, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POWER_PIN_LAYER = M9
 
 # floorplan hooks
 export IO_CONSTRAINTS = $(FLOW_DIR)/lue_top/pins.tcl

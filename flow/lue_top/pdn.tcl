@@ -7,7 +7,7 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+define_pdn_grid -name top -voltage_domains CORE -pins $::env(POWER_PIN_LAYER)
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
