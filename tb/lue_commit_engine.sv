@@ -36,7 +36,11 @@ module lue_commit_engine
       due = cycle + rand_range(challenge_delay_min, challenge_delay_max) - 1;
       if (out_tag == challenge_hold_round) due += challenge_hold_cycles;
     end
-    if (due >= 0 && cycle >= due) begin
+    // One cycle after ROUND_A, which is the cycle of ROUND_B when the two are adjacent
+    if (challenge_early && out_valid === 1'b1 && out_kind == KIND_ROUND_A) begin
+      chal_valid <= 1;
+      chal_data <= rand_ext();
+    end else if (due >= 0 && cycle >= due) begin
       chal_valid <= 1;
       chal_data <= next_challenge();
       challenges_sent++;

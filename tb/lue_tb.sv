@@ -637,6 +637,19 @@ module lue_tb;
     expect_errors(1 << ERR_CHALLENGE, "second CHALLENGE");
     clear_errors(1 << ERR_CHALLENGE);
 
+    // A challenge before the block waits, in the cycle of ROUND_B or earlier
+    send_table(9, rand_ext());
+    random_rows(9, 4, 100, slots);
+    send_count(9, slots);
+    challenge_early = 1;
+    challenge_delay_min = 1;
+    challenge_delay_max = 1;
+    send_sumcheck(9);
+    wait_idle();
+    challenge_early = 0;
+    expect_errors(1 << ERR_CHALLENGE, "early CHALLENGE");
+    clear_errors(1 << ERR_CHALLENGE);
+
     // Commands inside a batch and a data beat between operations
     command = sumcheck_command(9);
     ingress.push_command(table_command(9, rand_ext()));
@@ -881,7 +894,7 @@ module lue_tb;
     ring.background = 1;
     make_table();
     wait_ready();
-    challenge_delay_min = 2;
+    challenge_delay_min = 1;
     challenge_delay_max = 40;
 
     // Table and query operations back to back, each with its own alpha

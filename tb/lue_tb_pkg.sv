@@ -299,6 +299,7 @@ package lue_tb_pkg;
   int challenge_hold_round = 0;
   int challenge_hold_cycles = 0;
   bit challenge_double = 0;
+  bit challenge_early = 0;
   int challenge_inject = 0;
   int challenges_sent = 0;
 
