@@ -82,7 +82,15 @@ module lue_core_monitor
   longint ready_low_until = 0;
   longint ready_high_from = 0;
 
-  initial foreach (row_known[row]) row_known[row] = 1;
+  // Gate-level runs start from random state, so the reference starts from its reset values
+  initial begin
+    foreach (row_known[row]) begin
+      row_known[row] = 1;
+      multiplicity[row] = 0;
+      table_inverse[row] = 0;
+    end
+    foreach (lane_last_inverse[lane]) lane_last_inverse[lane] = -1;
+  end
 
   function automatic void flag(int error_bit, string why);
     if (!errors_expected[error_bit]) note($sformatf("cycle %0d: flag %0d expected (%s)", cycle, error_bit, why));
