@@ -236,6 +236,41 @@ def check_scan(layout, report, level):
     report.check(max(core) - min(core) <= 1, "core clock chains balanced (%d to %d flops)" % (min(core), max(core)))
 
 
+def check_scan_enable(layout, report):
+    """Every SE pin hangs on the scan enable port through a tree of repeaters, in true polarity."""
+    out_of = {}
+    loads = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            loads[net].append((component, pin))
+            out_of[(component, pin)] = net
+    root = layout.pins["scan_en"]["net"]
+    reached = 0
+    inverted = 0
+    pending = [(root, 0)]
+    seen = set()
+    while pending:
+        net, parity = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for component, pin in loads[net]:
+            master = layout.components.get(component, ("", None))[0]
+            if pin == "SE" and master.startswith("SDFH"):
+                reached += 1
+                inverted += parity
+            elif REPEATERS.match(master) and pin == "A":
+                output = out_of.get((component, "Y"))
+                if output:
+                    pending.append((output, parity ^ (1 if master.startswith(("INV", "CKINV")) else 0)))
+    flops = sum(1 for master, _ in layout.components.values() if master.startswith("SDFH"))
+    report.check(reached == flops and inverted == 0,
+                 "scan enable reaches %d of %d SE pins, %d inverted" % (reached, flops, inverted))
+    report.check(len(loads[root]) <= 16, "scan enable port drives a buffer tree (%d loads on the port)" % len(loads[root]))
+
+
 def pin_side(layout, location):
     x, y = location
     if abs(x - layout.die[0]) < 0.5:
@@ -408,6 +443,7 @@ def main():
     else:
         check_top(floorplan, report, args, sizes)
     check_scan(layout, report, args.level)
+    check_scan_enable(layout, report)
     print("%s: %d failed" % ("FAILED" if report.failures else "PASSED", report.failures))
     return 1 if report.failures else 0
 
