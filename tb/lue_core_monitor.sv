@@ -599,8 +599,19 @@ module lue_core_monitor
     end
   endfunction
 
+  // in_ready must hold through the cycle while the ingress inputs change in its middle
+  logic ready_early;
+
+  always @(posedge clk) begin
+    #(core_period_ns / 4);
+    ready_early = in_ready;
+  end
+
   always @(posedge clk) begin
     cycle++;
+    if (state != RESET && state != CLEARING && ready_early !== in_ready)
+      fail($sformatf("cycle %0d: in_ready went from %b to %b inside the cycle, after the ingress inputs changed",
+                     cycle, ready_early, in_ready));
     core_cycle = cycle;
 
     if (rst_n !== 1'b1) begin

@@ -60,7 +60,7 @@ module lue_ingress_driver
     pending.delete();
     offering = 0;
     head_new = 1;
-    in_valid <= 0;
+    in_valid = 0;
   endtask
 
   always @(posedge clk) begin
@@ -82,14 +82,16 @@ module lue_ingress_driver
       else if (pending[0].after_first < 0 || cycle + 1 >= first_taken + pending[0].after_first)
         offering = 1;
     end
+    // Inputs change in mid-cycle, so that an in_ready that follows them shows up
+    #(core_period_ns / 2);
     if (offering) begin
-      in_valid <= 1;
-      in_cmd <= pending[0].command;
-      in_data <= pending[0].data;
+      in_valid = 1;
+      in_cmd = pending[0].command;
+      in_data = pending[0].data;
     end else begin
-      in_valid <= 0;
-      in_cmd <= rand32() % 2;
-      in_data <= rand256();
+      in_valid = 0;
+      in_cmd = rand32() % 2;
+      in_data = rand256();
     end
   end
 
