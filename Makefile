@@ -62,7 +62,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD) REVISION=$(REVISION) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE=$(SDC) \
-	SYNTH_NETLIST_FILES=$(NETLIST) LANE_VIEWS=$(LANE_VIEWS) \
+	SYNTH_NETLIST_FILES=$(NETLIST) LANE_VIEWS=$(LANE_VIEWS) LEVEL_SDC=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # A stamp holds the sums of a stage's input files and the values of its
