@@ -136,7 +136,7 @@ module tb_lue_lane;
     // a zero difference makes the total and so every inverse of the batch zero
     function automatic ext_value_t expected_inverse(int n, int value);
         for (int i = 0; i < 64; i++) begin
-            if (difference(batches[n].alpha, batches[n].values[i]) == '{0, 0, 0, 0}) return e_zero();
+            if (e_pack(difference(batches[n].alpha, batches[n].values[i])) == '0) return e_zero();
         end
         return e_inv(difference(batches[n].alpha, batches[n].values[value]));
     endfunction
@@ -239,7 +239,7 @@ module tb_lue_lane;
         b.last_inverse_cycle = 0;
         for (int i = 0; i < 64; i++) begin
             b.values[i] = (fixed_value >= 0 && i == 37) ? fixed_value : longint'($urandom_range(0, 32'h7fff_fffe));
-            b.counted[i] = $urandom_range(0, 1);
+            b.counted[i] = 1'($urandom_range(0, 1));
         end
         if (style == 3) begin
             b.values[0] = 0;
