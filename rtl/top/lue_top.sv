@@ -491,19 +491,6 @@ module lue_top
         .out_inverse(inverse)
     );
 
-    // query sum
-    lue_query_sum u_query_sum (
-        .clk       (clk),
-        .rst       (rst),
-        .lane_valid(lane_valid),
-        .lane_op   (lane_op),
-        .lane_data (lane_data),
-        .clear     (query_clear),
-        .start     (query_start),
-        .sum_valid (query_valid),
-        .sum       (query_sum)
-    );
-
     // sumcheck
     lue_sumcheck_ctl u_sumcheck_ctl (
         .clk                (clk),
@@ -553,7 +540,11 @@ module lue_top
         .sum_g2     (parts_g2),
         .final_ready(finals_ready),
         .final_m    (finals_m),
-        .final_t    (finals_t)
+        .final_t    (finals_t),
+        .query_clear(query_clear),
+        .query_start(query_start),
+        .query_valid(query_valid),
+        .query_sum  (query_sum)
     );
 
     lue_final_rounds u_final_rounds (

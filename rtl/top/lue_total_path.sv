@@ -34,6 +34,7 @@ module lue_total_path
     logic       hold_valid;
     logic [8:0] hold_phase;
     logic       issue;
+    logic [5:0] hold_age;
 
     // bus cycle of lane L's TOTAL_INV, one before it is at the lane's port
     function automatic logic [8:0] phase_of(logic [2:0] lane);
@@ -91,9 +92,17 @@ module lue_total_path
 
     assign total_valid = issue;
 
+    always_ff @(posedge clk) begin
+        if (rst | ~hold_valid) begin
+            hold_age <= '0;
+        end else begin
+            hold_age <= hold_age + 6'd1;
+        end
+    end
+
     assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(total_seen));
     assert property (@(posedge clk) disable iff (rst !== 1'b0) inverse_valid |-> ~hold_valid);
     // an inverse that missed its phase would wait a whole period
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) inverse_valid |-> ##[1:SPACING] issue);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_age < 6'(SPACING - 1));
 
 endmodule
