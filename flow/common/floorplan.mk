@@ -2,15 +2,15 @@
 # the specification. Widths are multiples of the M5 pitch (0.048) and
 # heights of the row height (0.27).
 
-export LANE_WIDTH = 148.176
-LANE_HEIGHT_a = 163.08
-LANE_HEIGHT_b = 147.15
-SPINE_a = 62.64
-SPINE_b = 54.0
+export LANE_WIDTH = 173.184
+LANE_HEIGHT_a = 191.43
+LANE_HEIGHT_b = 173.61
+SPINE_a = 66.06
+SPINE_b = 56.772
 export CHANNEL = 8.016
 export EDGE_X = 1.632
 export EDGE_Y = 0.54
-export DIE_WIDTH = 620.0
+export DIE_WIDTH = 720.048
 
 export LANE_HEIGHT = $(LANE_HEIGHT_$(REVISION))
 export SPINE = $(SPINE_$(REVISION))

@@ -2,7 +2,13 @@
 
 source $::env(FLOW_DIR)/common/macros.tcl
 
-lassign $::env(CORE_AREA) left bottom right top
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set left [expr { [$core xMin] / double($dbu) }]
+set bottom [expr { [$core yMin] / double($dbu) }]
+set right [expr { [$core xMax] / double($dbu) }]
+set top [expr { [$core yMax] / double($dbu) }]
 set middle [expr { ($left + $right) / 2.0 }]
 set gap 1.08
 
