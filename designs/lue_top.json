@@ -10,19 +10,24 @@
   "rtl/common/lue_reset_sync.sv",
   "rtl/common/lue_sync.sv",
   "rtl/lane/lue_schedule_pkg.sv",
+  "rtl/lane/lue_batch_inverter.sv",
   "rtl/lane/lue_counter_bank.sv",
   "rtl/lane/lue_ext_post_add.sv",
   "rtl/lane/lue_frame_scheduler.sv",
+  "rtl/lane/lue_input_buffer.sv",
   "rtl/lane/lue_lane.sv",
+  "rtl/lane/lue_lane_input.sv",
+  "rtl/lane/lue_multiplier_pool.sv",
+  "rtl/lane/lue_prefix_store.sv",
   "rtl/lane/lue_sumcheck.sv",
   "rtl/lane/lue_sumcheck_mul.sv",
+  "rtl/lane/lue_up_bus.sv",
   "rtl/top/lue_challenge.sv",
   "rtl/top/lue_crossbar.sv",
   "rtl/top/lue_down_bus.sv",
   "rtl/top/lue_egress.sv",
   "rtl/top/lue_final_rounds.sv",
   "rtl/top/lue_ingress.sv",
-  "rtl/top/lue_query_sum.sv",
   "rtl/top/lue_ring_crossing.sv",
   "rtl/top/lue_ring_node.sv",
   "rtl/top/lue_round_sum.sv",
