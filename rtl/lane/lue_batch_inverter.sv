@@ -443,7 +443,7 @@ module lue_batch_inverter
             pending_valid <= 1'b0;
         end else if (backward_start) begin
             pending_valid <= 1'b0;
-        end else if (total_inverse_valid) begin
+        end else if (total_inverse_valid && wait_valid) begin
             pending_valid <= 1'b1;
         end
     end

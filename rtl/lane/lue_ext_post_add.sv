@@ -1,10 +1,9 @@
 // Post-adds of one extension product from its nine base products.
-// The products are read in three groups, each a cycle after the previous
-// one: the plain products 0, 1, 3 and 4 by the first level, the pair products
-// 2, 5, 6 and 7 by the second and the full product 8 by the third. Each
-// level is one modular add deep, and a parameter set to zero merges a level
-// into the next one instead of registering it. The fourth level is
-// combinational, so that a chain result can go straight to the multipliers.
+// The first level reads the plain products 0, 1, 3 and 4, the second a cycle
+// later the pair products 2, 5, 6 and 7, and the third the full product 8,
+// each level one modular add deep. A level whose parameter is zero is merged
+// into the next one, and the last level is left combinational so that a chain
+// result can go straight back to the multipliers.
 module lue_ext_post_add
     import lue_pkg::*;
 #(

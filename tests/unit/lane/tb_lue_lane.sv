@@ -78,6 +78,11 @@ module tb_lue_lane;
     int inverses_seen = 0;
     int query_sums_seen = 0;
     int forward_latency = -1;
+    int rounds_seen = 0;
+    int finals_seen = 0;
+    ext_value_t round_expected [3];
+    ext_value_t final_expected [2];
+    event round_done;
     int backward_latency = -1;
 
     // down bus: a TOTAL_INV due in a cycle goes before any beat
@@ -206,6 +211,21 @@ module tb_lue_lane;
                     query_sums_seen++;
                     if (up_data[127:0] !== e_pack(query_expected)) fail($sformatf("QUERY_SUM: got %h, expected %h", up_data[127:0], e_pack(query_expected)));
                 end
+                UP_ROUND_A: begin
+                    rounds_seen++;
+                    if (up_data !== {e_pack(round_expected[1]), e_pack(round_expected[0])}) begin
+                        fail($sformatf("ROUND_A of round %0d: got %h, expected %h %h", rounds_seen, up_data, e_pack(round_expected[1]), e_pack(round_expected[0])));
+                    end
+                end
+                UP_ROUND_B: begin
+                    if (up_data !== {128'd0, e_pack(round_expected[2])}) fail($sformatf("ROUND_B of round %0d", rounds_seen));
+                    -> round_done;
+                end
+                UP_FINAL: begin
+                    finals_seen++;
+                    if (up_data !== {e_pack(final_expected[1]), e_pack(final_expected[0])}) fail("FINAL");
+                    -> round_done;
+                end
                 default: fail($sformatf("unexpected up op %0d", up_op));
             endcase
         end
@@ -330,6 +350,97 @@ module tb_lue_lane;
         send_batch(alpha, 1'b0, slot + PERIOD, 0, -1, -1);
         wait_cycle(slot + 3 * PERIOD + 300);
 
+        // Counts, a table of 2^9 rows (one batch a lane) and a sumcheck over
+        // the lane's 64 local rows, checked round by round.
+        begin
+            ext_value_t multiplicity [64];
+            ext_value_t inverse [64];
+            ext_value_t challenge;
+            ext_value_t m0, m1, t0, t1;
+            ext_value_t g [3];
+            int size;
+            int table_batch;
+            transfer_t t;
+
+            for (int r = 0; r < 64; r++) multiplicity[r] = e_zero();
+            for (int n = 0; n < 300; n++) begin
+                int row;
+                row = (n < 64) ? n : $urandom_range(0, 63);
+                if (n % 7 == 3) row = 17;
+                multiplicity[row][0] = multiplicity[row][0] + 1;
+                t.due = cycle + 5 + n;
+                t.deadline = t.due + 8;
+                t.op = DN_COUNT;
+                t.info = '0;
+                t.data = $urandom();
+                t.data[32 * LANE +: 32] = {$urandom_range(0, 1) == 1 ? 23'h7fffff : 23'd0, 9'(row)};
+                beats_pending.push_back(t);
+            end
+            wait_cycle(cycle + 320);
+
+            slot = slot + 6 * PERIOD;
+            alpha = random_alpha();
+            next_number = LANE;
+            send_alpha(alpha, 1'b0, slot - 3);
+            table_batch = batches.size();
+            send_batch(alpha, 1'b0, slot, 2, -1, -1);
+            while (batches[table_batch].next_value != -1) @(posedge clk);
+            repeat (10) @(posedge clk);
+            for (int r = 0; r < 64; r++) inverse[r] = expected_inverse(table_batch, r);
+
+            t.due = cycle + 2;
+            t.deadline = t.due + 8;
+            t.op = DN_SUMCHECK;
+            t.info = 16'd9;
+            t.data = '0;
+            beats_pending.push_back(t);
+            size = 64;
+            while (size > 1) begin
+                for (int n = 0; n < 3; n++) round_expected[n] = e_zero();
+                for (int a = 0; a < size / 2; a++) begin
+                    m0 = multiplicity[2 * a];
+                    m1 = multiplicity[2 * a + 1];
+                    t0 = inverse[2 * a];
+                    t1 = inverse[2 * a + 1];
+                    round_expected[0] = e_add(round_expected[0], e_mul(m0, t0));
+                    round_expected[1] = e_add(round_expected[1], e_mul(m1, t1));
+                    g[0] = e_add(m1, m1);
+                    g[1] = e_add(t1, t1);
+                    for (int n = 0; n < 4; n++) begin
+                        g[0][n] = f_sub(g[0][n], m0[n]);
+                        g[1][n] = f_sub(g[1][n], t0[n]);
+                    end
+                    round_expected[2] = e_add(round_expected[2], e_mul(g[0], g[1]));
+                end
+                @(round_done);
+                if (u_lane.up_busy !== 1'b0 && u_lane.up_busy !== 1'b1) fail("up_busy unknown in the sumcheck");
+                challenge = random_alpha();
+                for (int a = 0; a < size / 2; a++) begin
+                    ext_value_t dm, dt;
+                    for (int n = 0; n < 4; n++) begin
+                        dm[n] = f_sub(multiplicity[2 * a + 1][n], multiplicity[2 * a][n]);
+                        dt[n] = f_sub(inverse[2 * a + 1][n], inverse[2 * a][n]);
+                    end
+                    multiplicity[a] = e_add(multiplicity[2 * a], e_mul(challenge, dm));
+                    inverse[a] = e_add(inverse[2 * a], e_mul(challenge, dt));
+                end
+                size = size / 2;
+                final_expected[0] = multiplicity[0];
+                final_expected[1] = inverse[0];
+                repeat (3) @(posedge clk);
+                t.due = cycle + 1;
+                t.deadline = t.due + 8;
+                t.op = DN_CHALLENGE;
+                t.info = '0;
+                t.data = {128'd0, e_pack(challenge)};
+                beats_pending.push_back(t);
+            end
+            @(round_done);
+            if (rounds_seen != 6 || finals_seen != 1) fail($sformatf("%0d rounds and %0d finals, expected 6 and 1", rounds_seen, finals_seen));
+            repeat (20) @(posedge clk);
+            if (up_busy !== 1'b0) fail("up_busy still high after FINAL");
+        end
+
         // every batch that was not dropped is complete
         foreach (batches[n]) begin
             if (!batches[n].dropped && batches[n].next_value != -1) begin
@@ -347,7 +458,7 @@ module tb_lue_lane;
 
         $display("lane latency: beat 0 in the input register to TOTAL on up_*: %0d cycles", forward_latency);
         $display("lane latency: TOTAL_INV on the lane pins to first INVERSE on up_*: %0d cycles (wait for the frame boundary included)", backward_latency);
-        $display("totals %0d, inverses %0d, query sums %0d, errors %0d", totals_seen, inverses_seen, query_sums_seen, errors);
+        $display("totals %0d, inverses %0d, query sums %0d, rounds %0d, errors %0d", totals_seen, inverses_seen, query_sums_seen, rounds_seen, errors);
         if (errors == 0) $display("tb_lue_lane PASSED");
         else $display("tb_lue_lane FAILED");
         $finish;
