@@ -16,7 +16,7 @@ MAX_LENGTH = 2500
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
-BUFFER = re.compile(r"^(BUFx|HBx)")
+BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 CLOCK_GATE = re.compile(r"^ICGx")
 
