@@ -59,6 +59,7 @@ module lue_batch_inverter
     // batch start and frame counter
     logic                  start;
     logic [CYCLE_BITS-1:0] frame_cycle;
+    logic [CYCLE_BITS-1:0] frame_cycle_next;
     logic                  frame_last;
 
     assign start = beat_valid && (beat_index == 3'd0);
@@ -66,13 +67,13 @@ module lue_batch_inverter
 
     // Beat 0 aligns the frames. Batches of a lane arrive a whole number of
     // periods apart, so a pass of the previous batch keeps its phase.
+    assign frame_cycle_next = (start || frame_last) ? '0 : frame_cycle + 1'b1;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             frame_cycle <= '0;
-        end else if (start || frame_last) begin
-            frame_cycle <= '0;
         end else begin
-            frame_cycle <= frame_cycle + 1'b1;
+            frame_cycle <= frame_cycle_next;
         end
     end
 
@@ -221,8 +222,10 @@ module lue_batch_inverter
     logic [31:0] fetched;
     base_t       value;
 
+    // The index wraps to 0 after value 63, and an ABORT or a reset clears it,
+    // so a new batch starts at value 0 without a select in the fetch path.
     assign fetch = start || (forward_active && frame_last && (forward_frame != 6'd63));
-    assign read_index = start ? 6'd0 : fetch_index;
+    assign read_index = fetch_index;
 
     lue_input_buffer u_buffer (
         .clk         (clk),
@@ -236,9 +239,16 @@ module lue_batch_inverter
     );
 
     always_ff @(posedge clk) begin
+        if (rst || (abort && !start)) begin
+            fetch_index <= '0;
+        end else if (fetch) begin
+            fetch_index <= fetch_index + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (fetch) begin
             value <= fetched[30:0];
-            fetch_index <= read_index + 1'b1;
         end
     end
 
@@ -273,38 +283,80 @@ module lue_batch_inverter
     logic [3:0][30:0] backward_result;
     logic [3:0][30:0] inverse_result;
 
-    localparam bit FORWARD_FIRST = level_cycle(SOURCE_FORWARD, 1) > level_cycle(SOURCE_FORWARD, 0);
-    localparam bit FORWARD_SECOND = level_cycle(SOURCE_FORWARD, 2) > level_cycle(SOURCE_FORWARD, 1);
-    localparam bit FORWARD_THIRD = level_cycle(SOURCE_FORWARD, 3) > level_cycle(SOURCE_FORWARD, 2);
-    localparam bit BACKWARD_FIRST_LEVEL = level_cycle(SOURCE_BACKWARD, 1) > level_cycle(SOURCE_BACKWARD, 0);
-    localparam bit BACKWARD_SECOND_LEVEL = level_cycle(SOURCE_BACKWARD, 2) > level_cycle(SOURCE_BACKWARD, 1);
-    localparam bit BACKWARD_THIRD_LEVEL = level_cycle(SOURCE_BACKWARD, 3) > level_cycle(SOURCE_BACKWARD, 2);
+    // One tree serves all three where their levels take turns, as at four
+    // multipliers. Each product then comes from the source whose level reads
+    // it in this cycle.
+    if (POST_ADD_SHARED) begin : g_shared_post_add
+        logic [8:0][30:0] products;
+        logic [3:0][30:0] result;
 
-    lue_ext_post_add #(
-        .REGISTER_FIRST (FORWARD_FIRST),
-        .REGISTER_SECOND(FORWARD_SECOND),
-        .REGISTER_THIRD (FORWARD_THIRD)
-    ) u_forward_post_add (
-        .clk     (clk),
-        .products(forward_products),
-        .result  (forward_result)
-    );
+        for (genvar product = 0; product < 9; product++) begin : g_product
+            localparam int LEVEL = product_level(product);
+            localparam logic [CYCLE_BITS-1:0] FORWARD_USE = CYCLE_BITS'(level_frame_cycle(SOURCE_FORWARD, LEVEL));
+            localparam logic [CYCLE_BITS-1:0] BACKWARD_USE = CYCLE_BITS'(level_frame_cycle(SOURCE_BACKWARD, LEVEL));
 
-    lue_ext_post_add #(
-        .REGISTER_FIRST (BACKWARD_FIRST_LEVEL),
-        .REGISTER_SECOND(BACKWARD_SECOND_LEVEL),
-        .REGISTER_THIRD (BACKWARD_THIRD_LEVEL)
-    ) u_backward_post_add (
-        .clk     (clk),
-        .products(backward_products),
-        .result  (backward_result)
-    );
+            logic use_forward;
+            logic use_backward;
 
-    lue_ext_post_add u_inverse_post_add (
-        .clk     (clk),
-        .products(inverse_products),
-        .result  (inverse_result)
-    );
+            always_ff @(posedge clk) begin
+                use_forward <= (frame_cycle_next == FORWARD_USE);
+                use_backward <= (frame_cycle_next == BACKWARD_USE);
+            end
+
+            always_comb begin
+                if (use_forward) begin
+                    products[product] = forward_products[product];
+                end else if (use_backward) begin
+                    products[product] = backward_products[product];
+                end else begin
+                    products[product] = inverse_products[product];
+                end
+            end
+        end
+
+        lue_ext_post_add u_post_add (
+            .clk     (clk),
+            .products(products),
+            .result  (result)
+        );
+
+        assign forward_result = result;
+        assign backward_result = result;
+        assign inverse_result = result;
+    end else begin : g_post_adds
+        localparam bit FORWARD_FIRST = level_cycle(SOURCE_FORWARD, 1) > level_cycle(SOURCE_FORWARD, 0);
+        localparam bit FORWARD_SECOND = level_cycle(SOURCE_FORWARD, 2) > level_cycle(SOURCE_FORWARD, 1);
+        localparam bit FORWARD_THIRD = level_cycle(SOURCE_FORWARD, 3) > level_cycle(SOURCE_FORWARD, 2);
+        localparam bit BACKWARD_FIRST_LEVEL = level_cycle(SOURCE_BACKWARD, 1) > level_cycle(SOURCE_BACKWARD, 0);
+        localparam bit BACKWARD_SECOND_LEVEL = level_cycle(SOURCE_BACKWARD, 2) > level_cycle(SOURCE_BACKWARD, 1);
+        localparam bit BACKWARD_THIRD_LEVEL = level_cycle(SOURCE_BACKWARD, 3) > level_cycle(SOURCE_BACKWARD, 2);
+
+        lue_ext_post_add #(
+            .REGISTER_FIRST (FORWARD_FIRST),
+            .REGISTER_SECOND(FORWARD_SECOND),
+            .REGISTER_THIRD (FORWARD_THIRD)
+        ) u_forward_post_add (
+            .clk     (clk),
+            .products(forward_products),
+            .result  (forward_result)
+        );
+
+        lue_ext_post_add #(
+            .REGISTER_FIRST (BACKWARD_FIRST_LEVEL),
+            .REGISTER_SECOND(BACKWARD_SECOND_LEVEL),
+            .REGISTER_THIRD (BACKWARD_THIRD_LEVEL)
+        ) u_backward_post_add (
+            .clk     (clk),
+            .products(backward_products),
+            .result  (backward_result)
+        );
+
+        lue_ext_post_add u_inverse_post_add (
+            .clk     (clk),
+            .products(inverse_products),
+            .result  (inverse_result)
+        );
+    end
 
     // forward chain: P(-1) = 1 in the batch's first frame
     logic             forward_first;
@@ -517,6 +569,7 @@ module lue_batch_inverter
     lue_frame_scheduler u_scheduler (
         .clk                (clk),
         .frame_cycle        (frame_cycle),
+        .frame_cycle_next   (frame_cycle_next),
         .forward_plain_next (forward_plain_next),
         .forward_plain      (forward_plain),
         .forward_pair       (forward_pair),

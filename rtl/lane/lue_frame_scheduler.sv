@@ -12,6 +12,7 @@ module lue_frame_scheduler
 ) (
     input  logic                   clk,
     input  logic [CYCLE_BITS-1:0]  frame_cycle,
+    input  logic [CYCLE_BITS-1:0]  frame_cycle_next,
 
     // chained operands: next plain values, plain registers, pair sums, full sum
     input  logic [3:0][30:0]       forward_plain_next,
@@ -38,13 +39,6 @@ module lue_frame_scheduler
     output logic [8:0][30:0]       backward_products,
     output logic [8:0][30:0]       inverse_products
 );
-
-    // issue cycle decode, one cycle ahead
-    logic [FRAME-1:0] issue_next;
-
-    for (genvar cycle = 0; cycle < FRAME; cycle++) begin : g_issue
-        assign issue_next[cycle] = (frame_cycle == CYCLE_BITS'((cycle + FRAME - 1) % FRAME));
-    end
 
     // operand registers
     for (genvar multiplier = 0; multiplier < M; multiplier++) begin : g_operand
@@ -89,6 +83,16 @@ module lue_frame_scheduler
             end else begin : g_idle
                 assign chained[cycle] = '0;
                 assign known[cycle] = '0;
+            end
+        end
+
+        // The operand selects are registered, one set a multiplier, because
+        // each drives both operand buses of its multiplier.
+        logic [FRAME-1:0] issue_next;
+
+        always_ff @(posedge clk) begin
+            for (int cycle = 0; cycle < FRAME; cycle++) begin
+                issue_next[cycle] <= (frame_cycle_next == CYCLE_BITS'((cycle + FRAME - 1) % FRAME));
             end
         end
 

@@ -240,6 +240,29 @@ package lue_schedule_pkg;
         return arrival_relative(source, product) == product_use(source, product);
     endfunction
 
+    // forward frame cycle in which a source's post-add level runs
+    function automatic int level_frame_cycle(logic [1:0] source, int level);
+        return (level_cycle(source, level) + source_offset(source)) % FRAME;
+    endfunction
+
+    // The three post-adds can share one tree where every level is
+    // registered and each level meets the sources in different cycles.
+    function automatic bit post_add_shared();
+        bit shared;
+        shared = 1'b1;
+        for (int level = 0; level < 4; level++) begin
+            for (int source = 1; source < 4; source++) begin
+                if (level < 3 && level_cycle(2'(source), level + 1) != level_cycle(2'(source), level) + 1) shared = 1'b0;
+            end
+            if (level_frame_cycle(SOURCE_FORWARD, level) == level_frame_cycle(SOURCE_BACKWARD, level)) shared = 1'b0;
+            if (level_frame_cycle(SOURCE_FORWARD, level) == level_frame_cycle(SOURCE_INVERSE, level)) shared = 1'b0;
+            if (level_frame_cycle(SOURCE_BACKWARD, level) == level_frame_cycle(SOURCE_INVERSE, level)) shared = 1'b0;
+        end
+        return shared;
+    endfunction
+
+    localparam bit POST_ADD_SHARED = post_add_shared();
+
     // inverse result, registered after its last level
     localparam int INVERSE_READY = level_cycle(SOURCE_INVERSE, 3) + 1;
     localparam int INVERSE_READY_CYCLE = (INVERSE_READY + BACKWARD_OFFSET) % FRAME;
