@@ -42,6 +42,7 @@ export PDN_TCL = $(FLOW_DIR)/lue_top/pdn.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
