@@ -427,7 +427,6 @@ module lue_batch_inverter
 
     // backward known operands: the stored difference and prefix with their pair sums
     logic [255:0]     word;
-    logic [7:0][30:0] word_pair;
     logic [3:0][30:0] current_difference;
     logic [3:0][30:0] current_prefix;
     logic [3:0][30:0] current_difference_pair;
@@ -439,26 +438,33 @@ module lue_batch_inverter
         if (frame_cycle == BACKWARD_DATA) begin
             word <= read_data;
         end
-        for (int half = 0; half < 2; half++) begin
-            word_pair[4 * half + 0] <= base_add(word[128 * half + 0 +: 31], word[128 * half + 32 +: 31]);
-            word_pair[4 * half + 1] <= base_add(word[128 * half + 64 +: 31], word[128 * half + 96 +: 31]);
-            word_pair[4 * half + 2] <= base_add(word[128 * half + 0 +: 31], word[128 * half + 64 +: 31]);
-            word_pair[4 * half + 3] <= base_add(word[128 * half + 32 +: 31], word[128 * half + 96 +: 31]);
-        end
     end
+
+    // coefficient n of the difference (0 to 3) or the prefix (4 to 7)
+    function automatic base_t stored(logic [255:0] stored_word, int n);
+        return stored_word[32 * n +: 31];
+    endfunction
 
     always_ff @(posedge clk) begin
         if (frame_cycle == BACKWARD_LAST) begin
             for (int n = 0; n < 4; n++) begin
-                current_difference[n] <= word[32 * n +: 31];
-                current_prefix[n] <= word[128 + 32 * n +: 31];
-                current_difference_pair[n] <= word_pair[n];
-                current_prefix_pair[n] <= word_pair[4 + n];
+                current_difference[n] <= stored(word, n);
+                current_prefix[n] <= stored(word, 4 + n);
             end
-            current_difference_full <= base_add(word_pair[2], word_pair[3]);
-            current_prefix_full <= base_add(word_pair[6], word_pair[7]);
+            current_difference_pair[0] <= base_add(stored(word, 0), stored(word, 1));
+            current_difference_pair[1] <= base_add(stored(word, 2), stored(word, 3));
+            current_difference_pair[2] <= base_add(stored(word, 0), stored(word, 2));
+            current_difference_pair[3] <= base_add(stored(word, 1), stored(word, 3));
+            current_prefix_pair[0] <= base_add(stored(word, 4), stored(word, 5));
+            current_prefix_pair[1] <= base_add(stored(word, 6), stored(word, 7));
+            current_prefix_pair[2] <= base_add(stored(word, 4), stored(word, 6));
+            current_prefix_pair[3] <= base_add(stored(word, 5), stored(word, 7));
         end
     end
+
+    // full sums, needed a cycle after the pairs
+    assign current_difference_full = base_add(current_difference_pair[2], current_difference_pair[3]);
+    assign current_prefix_full = base_add(current_prefix_pair[2], current_prefix_pair[3]);
 
     logic [8:0][30:0] backward_known;
     logic [8:0][30:0] inverse_known;
