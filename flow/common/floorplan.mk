@@ -1,16 +1,17 @@
 # Main sizes of both levels and both revisions, in um. The derivation is in
-# the specification. Widths are multiples of the M5 pitch (0.048) and
-# heights of the row height (0.27).
+# the specification. Widths are multiples of the M5 pitch (0.048) and heights
+# of the row height (0.27). The two revisions' outlines differ by a multiple of
+# 8.64 um, so that the side pins keep their tracks counted from the north edge.
 
-export LANE_WIDTH = 173.184
-LANE_HEIGHT_a = 191.43
-LANE_HEIGHT_b = 173.61
-SPINE_a = 66.06
-SPINE_b = 56.772
+export LANE_WIDTH = 169.248
+LANE_HEIGHT_a = 186.84
+LANE_HEIGHT_b = 169.29
+SPINE_a = 65.34
+SPINE_b = 57.24
 export CHANNEL = 8.016
 export EDGE_X = 1.632
 export EDGE_Y = 0.54
-export DIE_WIDTH = 720.048
+export DIE_WIDTH = 704.304
 
 export LANE_HEIGHT = $(LANE_HEIGHT_$(REVISION))
 export SPINE = $(SPINE_$(REVISION))
