@@ -40,6 +40,7 @@ module lue_batch_inverter
     output logic [13:0]         inverse_info,
     output logic                table_inverse_valid,
     output logic [8:0]          table_inverse_row,
+    output ext_t                table_inverse_value,
     output logic                query_sum_valid,
     output ext_t                query_sum
 );
@@ -50,8 +51,10 @@ module lue_batch_inverter
     localparam logic [CYCLE_BITS-1:0] BACKWARD_READ = CYCLE_BITS'((BACKWARD_OFFSET + 1) % FRAME);
     localparam logic [CYCLE_BITS-1:0] BACKWARD_DATA = CYCLE_BITS'((BACKWARD_OFFSET + 2) % FRAME);
     localparam logic [CYCLE_BITS-1:0] BACKWARD_LAST = CYCLE_BITS'((BACKWARD_OFFSET + FRAME - 1) % FRAME);
-    localparam logic [CYCLE_BITS-1:0] INVERSE_DONE = CYCLE_BITS'((INVERSE_READY - 1 + BACKWARD_OFFSET) % FRAME);
+    localparam logic [CYCLE_BITS-1:0] INVERSE_DONE = CYCLE_BITS'(INVERSE_DONE_CYCLE);
     localparam logic [CYCLE_BITS-1:0] INVERSE_OUT = CYCLE_BITS'(INVERSE_READY_CYCLE);
+    localparam logic [CYCLE_BITS-1:0] INVERSE_UP = CYCLE_BITS'(INVERSE_UP_CYCLE);
+    localparam int UP_META = INVERSE_EARLY ? INVERSE_DONE_FRAMES : INVERSE_READY_FRAMES;
     localparam int META_DEPTH = INVERSE_READY_FRAMES + 1;
 
     localparam logic [3:0][30:0] ONE = {31'd0, 31'd0, 31'd0, 31'd1};
@@ -644,11 +647,17 @@ module lue_batch_inverter
     assign emit_query = meta_query[META_DEPTH-1];
     assign emit_counted = meta_counted[META_DEPTH-1];
 
-    assign inverse_valid = emit;
-    assign inverse_value = ext_pack(inverse_held[0], inverse_held[1], inverse_held[2], inverse_held[3]);
-    assign inverse_info = {emit_counted && emit_query, emit_query, meta_batch[META_DEPTH-1], emit_value};
     assign table_inverse_valid = emit && !emit_query;
     assign table_inverse_row = {meta_block[META_DEPTH-1], emit_value};
+    assign table_inverse_value = ext_pack(inverse_held[0], inverse_held[1], inverse_held[2], inverse_held[3]);
+
+    // up bus, a cycle earlier from the last level where the schedule allows
+    logic [3:0][30:0] inverse_up;
+
+    assign inverse_up = INVERSE_EARLY ? inverse_result : inverse_held;
+    assign inverse_valid = (frame_cycle == INVERSE_UP) && meta_valid[UP_META];
+    assign inverse_value = ext_pack(inverse_up[0], inverse_up[1], inverse_up[2], inverse_up[3]);
+    assign inverse_info = {meta_counted[UP_META] && meta_query[UP_META], meta_query[UP_META], meta_batch[UP_META], meta_value[UP_META]};
 
     // query sum, cleared by each ALPHA and sent a frame after a query batch's last inverse
     logic [4:0] query_sum_countdown;
@@ -657,7 +666,7 @@ module lue_batch_inverter
         if (rst || alpha_valid) begin
             query_sum <= '0;
         end else if (emit && emit_query && emit_counted) begin
-            query_sum <= ext_add(query_sum, inverse_value);
+            query_sum <= ext_add(query_sum, table_inverse_value);
         end
     end
 

@@ -111,6 +111,7 @@ module lue_lane
     logic [13:0]        inverse_info;
     logic               table_inverse_valid;
     logic [8:0]         table_inverse_row;
+    ext_t               table_inverse_value;
     logic               query_sum_valid;
     ext_t               query_sum;
 
@@ -138,6 +139,7 @@ module lue_lane
         .inverse_info       (inverse_info),
         .table_inverse_valid(table_inverse_valid),
         .table_inverse_row  (table_inverse_row),
+        .table_inverse_value(table_inverse_value),
         .query_sum_valid    (query_sum_valid),
         .query_sum          (query_sum)
     );
@@ -165,7 +167,7 @@ module lue_lane
         .challenge          (data[127:0]),
         .table_inverse_valid(table_inverse_valid),
         .table_inverse_row  (table_inverse_row),
-        .table_inverse_value(inverse_value),
+        .table_inverse_value(table_inverse_value),
         .copy_read          (copy_read),
         .copy_address       (copy_address),
         .copy_data_valid    (copy_data_valid),

@@ -200,9 +200,10 @@ package lue_schedule_pkg;
     endfunction
 
     // Cycles of the four post-add levels. A chain ends at FRAME, where the
-    // last level feeds the next frame's first products; a level merges into
-    // the next where its products arrive too late for its own cycle. The
-    // inverse has no deadline and starts its levels once the products are in.
+    // last level feeds the next frame's first products, and a level merges
+    // into the next where its products arrive too late for its own cycle.
+    // The inverse has no deadline and starts its levels once the products
+    // are in.
     function automatic int level_cycle(logic [1:0] source, int level);
         int cycles [4];
         if (source == SOURCE_INVERSE) begin
@@ -263,16 +264,30 @@ package lue_schedule_pkg;
 
     localparam bit POST_ADD_SHARED = post_add_shared();
 
-    // inverse result, registered after its last level
+    // The inverse is complete in its last level and registered after it, for
+    // the table and the query sum. The up bus takes it straight from the last
+    // level unless a batch total leaves in that cycle.
+    localparam int TOTAL_CYCLE = 0;
     localparam int INVERSE_READY = level_cycle(SOURCE_INVERSE, 3) + 1;
     localparam int INVERSE_READY_CYCLE = (INVERSE_READY + BACKWARD_OFFSET) % FRAME;
     localparam int INVERSE_READY_FRAMES = INVERSE_READY / FRAME;
+    localparam int INVERSE_DONE_CYCLE = (INVERSE_READY - 1 + BACKWARD_OFFSET) % FRAME;
+    localparam int INVERSE_DONE_FRAMES = (INVERSE_READY - 1) / FRAME;
+    localparam bit INVERSE_EARLY = (INVERSE_DONE_CYCLE != TOTAL_CYCLE);
+    localparam int INVERSE_UP_CYCLE = INVERSE_EARLY ? INVERSE_DONE_CYCLE : INVERSE_READY_CYCLE;
 
-    // The query sum leaves a frame after the batch's last inverse, less one
-    // cycle so that it misses the next batch's first inverse, and less one
-    // more where it would meet a batch total.
-    localparam int TOTAL_CYCLE = 0;
-    localparam int QUERY_SUM_DELAY = ((INVERSE_READY_CYCLE + FRAME - 1) % FRAME == TOTAL_CYCLE) ? FRAME - 2 : FRAME - 1;
+    // The query sum leaves about a frame after the batch's last inverse, in
+    // the latest cycle that misses the next batch's first inverse and any
+    // batch total.
+    function automatic int query_sum_delay();
+        for (int delay = FRAME - 1; delay > 0; delay--) begin
+            if ((INVERSE_READY_CYCLE + delay) % FRAME != INVERSE_UP_CYCLE
+                && (INVERSE_READY_CYCLE + delay) % FRAME != TOTAL_CYCLE) return delay;
+        end
+        return 1;
+    endfunction
+
+    localparam int QUERY_SUM_DELAY = query_sum_delay();
 
     // checks of the table, evaluated by the scheduler's assertion
     function automatic bit schedule_valid();
@@ -296,7 +311,10 @@ package lue_schedule_pkg;
                 if (2'(source) == SOURCE_INVERSE && issue_relative(2'(source), product) < 2) valid = 1'b0;
             end
         end
-        if (INVERSE_READY_CYCLE == TOTAL_CYCLE) valid = 1'b0;
+        // The up bus keeps totals and inverses apart, an inverse leaves after
+        // its frame, and the backward read needs five cycles to its operands.
+        if (INVERSE_UP_CYCLE == TOTAL_CYCLE) valid = 1'b0;
+        if (INVERSE_READY < FRAME) valid = 1'b0;
         if (FRAME < 5) valid = 1'b0;
         return valid;
     endfunction

@@ -34,6 +34,7 @@ module tb_lue_batch_inverter;
     logic [13:0]        inverse_info;
     logic               table_inverse_valid;
     logic [8:0]         table_inverse_row;
+    ext_t               table_inverse_value;
     logic               query_sum_valid;
     ext_t               query_sum;
 
@@ -61,6 +62,7 @@ module tb_lue_batch_inverter;
         .inverse_info       (inverse_info),
         .table_inverse_valid(table_inverse_valid),
         .table_inverse_row  (table_inverse_row),
+        .table_inverse_value(table_inverse_value),
         .query_sum_valid    (query_sum_valid),
         .query_sum          (query_sum)
     );
@@ -102,6 +104,8 @@ module tb_lue_batch_inverter;
     int inverses_checked = 0;
     int table_writes = 0;
     int query_sums_seen = 0;
+    logic [8:0] table_rows_expected [$];
+    logic [127:0] table_values_expected [$];
     int returns_due [$];
     ext_value_t returns_value [$];
 
@@ -182,14 +186,24 @@ module tb_lue_batch_inverter;
                     end
                     if (inverse_info[12] !== batches[n].query) fail("inverse kind");
                     if (inverse_info[13] !== (batches[n].query && batches[n].counted[value])) fail("counted bit");
-                    if (table_inverse_valid !== !batches[n].query) fail("table write enable");
-                    if (!batches[n].query && table_inverse_row !== 9'(64 * ((batches[n].number / 8) % 8) + value)) fail("table row");
-                    if (!batches[n].query) table_writes++;
+                    if (!batches[n].query) begin
+                        table_rows_expected.push_back(9'(64 * ((batches[n].number / 8) % 8) + value));
+                        table_values_expected.push_back(e_pack(batches[n].inverses[value]));
+                    end
                     if (batches[n].query && batches[n].counted[value]) query_expected = e_add(query_expected, batches[n].inverses[value]);
                 end
-            end else if (table_inverse_valid === 1'b1) begin
-                fail("table write without an inverse");
             end
+            // the table write follows its inverse within a cycle
+            if (table_inverse_valid === 1'b1) begin
+                table_writes++;
+                if (table_rows_expected.size() == 0) begin
+                    fail("table write without an inverse");
+                end else begin
+                    if (table_inverse_row !== table_rows_expected.pop_front()) fail("table row");
+                    if (table_inverse_value !== table_values_expected.pop_front()) fail("table value");
+                end
+            end
+            if (table_rows_expected.size() > 1) fail("table write missing");
             if (query_sum_valid === 1'b1) begin
                 query_sums_seen++;
                 if (query_sum !== e_pack(query_expected)) fail("query sum");
