@@ -102,6 +102,7 @@ module lue_batch_inverter
     logic  batch_alpha_clk;
     base_t alpha0, alpha1, alpha2, alpha3;
     base_t alpha13, alpha23;
+    logic  alpha_base;
 
     lue_clock_gate u_batch_alpha_gate (
         .clk      (clk),
@@ -118,6 +119,7 @@ module lue_batch_inverter
         alpha3 <= ext_coeff(lane_alpha, 2'd3);
         alpha13 <= base_add(ext_coeff(lane_alpha, 2'd1), ext_coeff(lane_alpha, 2'd3));
         alpha23 <= base_add(ext_coeff(lane_alpha, 2'd2), ext_coeff(lane_alpha, 2'd3));
+        alpha_base <= (lane_alpha[127:32] == '0);
     end
 
     // batch descriptors: forward pass, waiting for the total's inverse, backward pass
@@ -256,15 +258,21 @@ module lue_batch_inverter
     end
 
     // forward known operand: d = alpha - v and its pair sums
+    // A zero difference enters the chain as 1, so that the other inverses of
+    // the batch survive, and its stored flag zeroes its own inverse.
+    logic  difference_zero;
+    logic  difference_zero_held;
     base_t difference;
     base_t difference_held;
     base_t pair_alpha2_held;
     logic [8:0][30:0] forward_known;
 
-    assign difference = base_sub(alpha0, value);
+    assign difference_zero = alpha_base && (value == alpha0);
+    assign difference = difference_zero ? 31'd1 : base_sub(alpha0, value);
 
     always_ff @(posedge clk) begin
         difference_held <= difference;
+        difference_zero_held <= difference_zero;
         pair_alpha2_held <= base_add(difference_held, alpha2);
     end
 
@@ -405,7 +413,8 @@ module lue_batch_inverter
     assign write_enable = forward_active && (frame_cycle == WRITE_CYCLE);
     assign write_address = forward_reverse ? ~forward_frame : forward_frame;
     assign write_prefix = ext_pack(forward_plain[0], forward_plain[1], forward_plain[2], forward_plain[3]);
-    assign write_difference = ext_pack(difference_held, alpha1, alpha2, alpha3);
+    // bit 31 of the difference's first coefficient holds the zero flag
+    assign write_difference = ext_pack(difference_held, alpha1, alpha2, alpha3) | {96'd0, difference_zero_held, 31'd0};
 
     // The backward pass reads the next frame's word. Where its batch ends
     // it reads word 63 of the waiting batch, in case that one starts next.
@@ -605,6 +614,7 @@ module lue_batch_inverter
     logic [META_DEPTH-1:0][2:0]  meta_block;
     logic [META_DEPTH-1:0]       meta_query;
     logic [META_DEPTH-1:0]       meta_counted;
+    logic [META_DEPTH-1:0]       meta_zero;
     logic [5:0]                  entering_value;
     logic [63:0]                 entering_counted;
 
@@ -626,6 +636,7 @@ module lue_batch_inverter
             meta_block <= {meta_block[META_DEPTH-2:0], backward_continue ? backward_block : wait_block};
             meta_query <= {meta_query[META_DEPTH-2:0], backward_continue ? backward_query : wait_query};
             meta_counted <= {meta_counted[META_DEPTH-2:0], entering_counted[entering_value]};
+            meta_zero <= {meta_zero[META_DEPTH-2:0], word[31]};
         end
     end
 
@@ -649,14 +660,14 @@ module lue_batch_inverter
 
     assign table_inverse_valid = emit && !emit_query;
     assign table_inverse_row = {meta_block[META_DEPTH-1], emit_value};
-    assign table_inverse_value = ext_pack(inverse_held[0], inverse_held[1], inverse_held[2], inverse_held[3]);
+    assign table_inverse_value = meta_zero[META_DEPTH-1] ? '0 : ext_pack(inverse_held[0], inverse_held[1], inverse_held[2], inverse_held[3]);
 
     // up bus, a cycle earlier from the last level where the schedule allows
     logic [3:0][30:0] inverse_up;
 
     assign inverse_up = INVERSE_EARLY ? inverse_result : inverse_held;
     assign inverse_valid = (frame_cycle == INVERSE_UP) && meta_valid[UP_META];
-    assign inverse_value = ext_pack(inverse_up[0], inverse_up[1], inverse_up[2], inverse_up[3]);
+    assign inverse_value = meta_zero[UP_META] ? '0 : ext_pack(inverse_up[0], inverse_up[1], inverse_up[2], inverse_up[3]);
     assign inverse_info = {meta_counted[UP_META] && meta_query[UP_META], meta_query[UP_META], meta_batch[UP_META], meta_value[UP_META]};
 
     // query sum, cleared by each ALPHA and sent a frame after a query batch's last inverse

@@ -227,28 +227,28 @@ module tb_lue_batch_inverter;
         batch_t b;
         transfer_t t;
         ext_value_t d;
-        bit zero;
         b.number = next_number;
         next_number += 8;
         b.query = query;
         b.dropped = (abort_beat >= 0);
         b.next_value = 63;
         b.total = '{1, 0, 0, 0};
-        zero = 1'b0;
         for (int i = 0; i < 64; i++) begin
             b.values[i] = longint'($urandom_range(0, 32'h7fff_fffe));
             b.counted[i] = 1'($urandom_range(0, 1));
         end
-        if (hit_alpha) b.values[$urandom_range(0, 63)] = alpha[0];
+        if (hit_alpha) begin
+            b.values[0] = alpha[0];
+            b.values[$urandom_range(1, 62)] = alpha[0];
+            b.values[63] = alpha[0];
+        end
+        // a zero difference has inverse zero and counts as 1 in the total
         for (int i = 0; i < 64; i++) begin
             d = alpha;
             d[0] = f_sub(alpha[0], b.values[i]);
-            if (e_pack(d) == '0) zero = 1'b1;
-            b.total = e_mul(b.total, d);
             b.inverses[i] = e_inv(d);
-        end
-        if (zero) begin
-            for (int i = 0; i < 64; i++) b.inverses[i] = e_zero();
+            if (e_pack(d) == '0) d[0] = 1;
+            b.total = e_mul(b.total, d);
         end
         for (int j = 0; j < 8; j++) begin
             if (abort_beat >= 0 && j >= abort_beat) break;

@@ -138,18 +138,23 @@ module tb_lue_lane;
         return d;
     endfunction
 
-    // a zero difference makes the total and so every inverse of the batch zero
+    // the inverse of zero is zero
     function automatic ext_value_t expected_inverse(int n, int value);
-        for (int i = 0; i < 64; i++) begin
-            if (e_pack(difference(batches[n].alpha, batches[n].values[i])) == '0) return e_zero();
-        end
         return e_inv(difference(batches[n].alpha, batches[n].values[value]));
+    endfunction
+
+    // The total is the product of the differences with a zero one taken as 1.
+    function automatic ext_value_t chain_difference(ext_value_t alpha, longint v);
+        ext_value_t d;
+        d = difference(alpha, v);
+        if (e_pack(d) == '0) d[0] = 1;
+        return d;
     endfunction
 
     always @(negedge clk) begin
         if (rst === 1'b0) begin
-            if ($isunknown({up_valid, up_busy})) fail("up_valid or up_busy unknown");
-            if (up_valid === 1'b1 && $isunknown({up_op, up_info})) fail("up_op or up_info unknown");
+            if ($isunknown({up_valid, up_op, up_info, up_busy})) fail("up-bus control unknown after reset");
+            if ($isunknown(up_data)) fail("up_data unknown after reset");
         end
         if (rst === 1'b0 && up_valid === 1'b1) begin
             case (up_op)
@@ -163,7 +168,7 @@ module tb_lue_lane;
                         fail($sformatf("TOTAL of unknown batch %0d", up_info[5:0]));
                     end else begin
                         total = '{1, 0, 0, 0};
-                        for (int i = 0; i < 64; i++) total = e_mul(total, difference(batches[n].alpha, batches[n].values[i]));
+                        for (int i = 0; i < 64; i++) total = e_mul(total, chain_difference(batches[n].alpha, batches[n].values[i]));
                         if (up_data[127:0] !== e_pack(total)) begin
                             fail($sformatf("TOTAL of batch %0d: got %h, expected %h", batches[n].number, up_data[127:0], e_pack(total)));
                         end
@@ -258,7 +263,7 @@ module tb_lue_lane;
         b.start_cycle = t0 + 2;
         b.last_inverse_cycle = 0;
         for (int i = 0; i < 64; i++) begin
-            b.values[i] = (fixed_value >= 0 && i == 37) ? fixed_value : longint'($urandom_range(0, 32'h7fff_fffe));
+            b.values[i] = (fixed_value >= 0 && (i == 37 || i == 0)) ? fixed_value : longint'($urandom_range(0, 32'h7fff_fffe));
             b.counted[i] = 1'($urandom_range(0, 1));
         end
         if (style == 3) begin
