@@ -234,6 +234,7 @@ module lue_core_monitor
         count_queries = 0;
         if (count_remaining == 0) begin
           state = COUNTING;
+          publish_status();
           complete_operation();
           return;
         end
@@ -262,6 +263,7 @@ module lue_core_monitor
         for (int lane = 0; lane < 8; lane++) lane_last_inverse[lane] = -1;
         state = INVERTING;
         if (op_batches == 0) begin
+          publish_status();
           complete_operation();
           return;
         end

@@ -177,8 +177,7 @@ module lue_tb;
     while (core_cycle < watchdog_cycles) #(1000.0 * period_ns);
     fail($sformatf("watchdog: test %s still running at cycle %0d, %0d operations done, %s", test_name,
                    core_cycle, operations_done, core_state_text));
-    $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL watchdog");
   end
 
   // Reference table, one value a row
@@ -402,9 +401,12 @@ module lue_tb;
     check_copy_reads($realtime, 1);
     note($sformatf("%0d cycles, %0d inverses, %0d query sums, %0d finals, %0d challenges, %0d copy reads",
                    core_cycle, inverses_seen, query_sums_seen, finals_seen, challenges_sent, copy_reads_checked));
-    if (fail_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d failures in test %s", fail_count, test_name);
-    $finish;
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL %0d failures in test %s", fail_count, test_name);
+    end
   endtask
 
   // Tests
@@ -725,6 +727,18 @@ module lue_tb;
     ring.write(REG_ERRORS, 1 << ERR_BAD_BEAT);
     ring_cycles(CLEAR_VISIBLE_RING_CYCLES - 1);
     ring_expect(REG_ERRORS, 0, "ERRORS 17 ring cycles after the clear");
+
+    // STATUS in every ring cycle around commands, those that complete at once included
+    ring.background = 0;
+    for (int step = 0; step < 3; step++) begin
+      case (step)
+        0: ingress.push_command(count_command(9, 0));
+        1: ingress.push_command(query_command(0, rand_ext()));
+        default: send_table(9, rand_ext());
+      endcase
+      repeat (30) ring.read(REG_STATUS, value);
+      wait_idle();
+    end
   endtask
 
   task automatic test_core_reset();
@@ -913,6 +927,15 @@ module lue_tb;
     random_queries(3, 0, queries);
     send_queries(rand_ext(), queries);
 
+    // More than 64 batches, so batch numbers wrap in the tags
+    random_queries(72, 80, queries);
+    send_queries(rand_ext(), queries);
+    wait_idle();
+    random_rows(10, 30, 100, slots);
+    send_count(10, slots);
+    ingress.push_command(scramble_ignored(sumcheck_command(10)));
+    wait_idle();
+
     // Alpha in the base field and equal to some of the values
     alpha = ext_from_base(table_value[77]);
     random_queries(3, 70, queries);
@@ -921,14 +944,6 @@ module lue_tb;
     queries[128 + 63] = {1'b1, table_value[77][30:0]};
     queries[128 + 0] = {1'b1, table_value[77][30:0]};
     send_queries(alpha, queries);
-
-    // More than 64 batches, so batch numbers wrap in the tags
-    random_queries(72, 80, queries);
-    send_queries(rand_ext(), queries);
-    wait_idle();
-    random_rows(10, 30, 100, slots);
-    send_count(10, slots);
-    ingress.push_command(scramble_ignored(sumcheck_command(10)));
     wait_idle();
     settle_and_check_counts("mixed");
     ring_expect(REG_ERRORS, 0, "mixed ERRORS");

@@ -178,6 +178,7 @@ package lue_tb_pkg;
       hold.push_back(0);
     endfunction
 
+    // An entry may last no time at all, for an operation that completes at once
     function void set(realtime when, bit [31:0] new_value, bit [31:0] new_mask = '1);
       if (value[$] == new_value && mask[$] == new_mask) return;
       stamp.push_back(when);
