@@ -34,7 +34,7 @@ module lue_lane_input
     logic [7:0] select;
     logic [15:0] info;
 
-    // input register; the payload only loads with a transfer
+    // input register, whose payload loads only with a transfer
     logic payload_clk;
 
     lue_clock_gate u_payload_gate (
