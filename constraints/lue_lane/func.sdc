@@ -1,6 +1,10 @@
 # Lane partition, functional mode. Times in ps, loads in fF.
-# The flow reads this file alone, with scan_en and test_mode left free, so that
-# repair also sees the shift paths; sign-off adds mode_func.sdc.
+# The flow reads this file alone, with scan_en left free, so that repair also
+# sees the shift paths; sign-off adds mode_func.sdc.
+
+# test_mode only takes the reset past its register or synchronizer for scan
+# capture, and is held low in functional use.
+set_case_analysis 0 [get_ports test_mode]
 
 # clock
 create_clock -name clk -period 901 [get_ports clk]

@@ -1,3 +1,2 @@
-# Functional mode: scan and the reset bypass are off.
+# Functional mode: scan shift is off.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
