@@ -1,5 +1,5 @@
-# Unit benches of the lane: the batch inverter alone, at M = 4 and at the
-# other pool sizes, and the whole lane driven through its down bus.
+# Unit benches of the lane: the batch inverter alone and the whole lane
+# driven through its down bus, at M = 4 and at other pool sizes.
 #
 # Every bench runs in the four-state simulator and in Verilator, and passes
 # only if it exits 0 and prints its PASSED line. The other pool sizes use a
@@ -43,13 +43,15 @@ LANE_FILES := \
 	rtl/lane/lue_lane.sv
 
 # bench name, top module, files
-RUNS := inverter lane $(addprefix inverter_m,$(SIZES))
+RUNS := inverter lane $(addprefix inverter_m,$(SIZES)) $(addprefix lane_m,$(SIZES))
 TOP_inverter := tb_lue_batch_inverter
 FILES_inverter := rtl/common/lue_pkg.sv $(INVERTER_FILES) tests/unit/lane/tb_lue_batch_inverter.sv
 TOP_lane := tb_lue_lane
 FILES_lane := $(LANE_FILES) tests/unit/lane/tb_lue_lane.sv
 $(foreach m,$(SIZES),$(eval TOP_inverter_m$(m) := tb_lue_batch_inverter))
 $(foreach m,$(SIZES),$(eval FILES_inverter_m$(m) := $(BUILD)/lue_pkg_m$(m).sv $(INVERTER_FILES) tests/unit/lane/tb_lue_batch_inverter.sv))
+$(foreach m,$(SIZES),$(eval TOP_lane_m$(m) := tb_lue_lane))
+$(foreach m,$(SIZES),$(eval FILES_lane_m$(m) := $(BUILD)/lue_pkg_m$(m).sv $(filter-out rtl/common/lue_pkg.sv,$(LANE_FILES)) tests/unit/lane/tb_lue_lane.sv))
 
 .PHONY: all sim verilator $(RUNS)
 all: sim verilator
