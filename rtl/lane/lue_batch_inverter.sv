@@ -130,7 +130,6 @@ module lue_batch_inverter
     logic        forward_query;
     logic        forward_macro;
     logic        forward_reverse;
-    logic [63:0] forward_counted;
 
     logic        wait_valid;
     logic [5:0]  wait_batch;
@@ -138,7 +137,6 @@ module lue_batch_inverter
     logic        wait_query;
     logic        wait_macro;
     logic        wait_reverse;
-    logic [63:0] wait_counted;
 
     logic        backward_active;
     logic [5:0]  backward_frame;
@@ -147,7 +145,6 @@ module lue_batch_inverter
     logic        backward_query;
     logic        backward_macro;
     logic        backward_reverse;
-    logic [63:0] backward_counted;
 
     logic        next_macro;
     logic [1:0]  macro_reverse;
@@ -191,11 +188,6 @@ module lue_batch_inverter
             forward_macro <= next_macro;
             forward_reverse <= macro_reverse[next_macro];
         end
-        if (beat_valid) begin
-            for (int slot = 0; slot < 8; slot++) begin
-                forward_counted[{beat_index, 3'(slot)}] <= data[32 * slot + 31];
-            end
-        end
     end
 
     // waiting batch
@@ -216,7 +208,6 @@ module lue_batch_inverter
             wait_query <= forward_query;
             wait_macro <= forward_macro;
             wait_reverse <= forward_reverse;
-            wait_counted <= forward_counted;
         end
     end
 
@@ -226,6 +217,7 @@ module lue_batch_inverter
     logic [5:0]  read_index;
     logic [31:0] fetched;
     base_t       value;
+    logic        value_counted;
 
     // The index wraps to 0 after value 63, and an ABORT or a reset clears it,
     // so a new batch starts at value 0 without a select in the fetch path.
@@ -254,6 +246,7 @@ module lue_batch_inverter
     always_ff @(posedge clk) begin
         if (fetch) begin
             value <= fetched[30:0];
+            value_counted <= fetched[31];
         end
     end
 
@@ -413,8 +406,10 @@ module lue_batch_inverter
     assign write_enable = forward_active && (frame_cycle == WRITE_CYCLE);
     assign write_address = forward_reverse ? ~forward_frame : forward_frame;
     assign write_prefix = ext_pack(forward_plain[0], forward_plain[1], forward_plain[2], forward_plain[3]);
-    // bit 31 of the difference's first coefficient holds the zero flag
-    assign write_difference = ext_pack(difference_held, alpha1, alpha2, alpha3) | {96'd0, difference_zero_held, 31'd0};
+    // Bit 31 of the difference's first coefficient holds the zero flag and
+    // bit 31 of its second the slot's counted bit.
+    assign write_difference = ext_pack(difference_held, alpha1, alpha2, alpha3)
+                              | {64'd0, value_counted, 31'd0, difference_zero_held, 31'd0};
 
     // The backward pass reads the next frame's word. Where its batch ends
     // it reads word 63 of the waiting batch, in case that one starts next.
@@ -557,7 +552,6 @@ module lue_batch_inverter
             backward_query <= wait_query;
             backward_macro <= wait_macro;
             backward_reverse <= wait_reverse;
-            backward_counted <= wait_counted;
         end
     end
 
@@ -616,10 +610,8 @@ module lue_batch_inverter
     logic [META_DEPTH-1:0]       meta_counted;
     logic [META_DEPTH-1:0]       meta_zero;
     logic [5:0]                  entering_value;
-    logic [63:0]                 entering_counted;
 
     assign entering_value = backward_continue ? next_value : 6'd63;
-    assign entering_counted = backward_continue ? backward_counted : wait_counted;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -635,7 +627,7 @@ module lue_batch_inverter
             meta_batch <= {meta_batch[META_DEPTH-2:0], backward_continue ? backward_batch : wait_batch};
             meta_block <= {meta_block[META_DEPTH-2:0], backward_continue ? backward_block : wait_block};
             meta_query <= {meta_query[META_DEPTH-2:0], backward_continue ? backward_query : wait_query};
-            meta_counted <= {meta_counted[META_DEPTH-2:0], entering_counted[entering_value]};
+            meta_counted <= {meta_counted[META_DEPTH-2:0], word[63]};
             meta_zero <= {meta_zero[META_DEPTH-2:0], word[31]};
         end
     end
