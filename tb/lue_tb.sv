@@ -728,17 +728,15 @@ module lue_tb;
     ring_cycles(CLEAR_VISIBLE_RING_CYCLES - 1);
     ring_expect(REG_ERRORS, 0, "ERRORS 17 ring cycles after the clear");
 
-    // STATUS in every ring cycle around commands, those that complete at once included
+    // STATUS in every ring cycle while commands that complete at once come and go
     ring.background = 0;
-    for (int step = 0; step < 3; step++) begin
-      case (step)
-        0: ingress.push_command(count_command(9, 0));
-        1: ingress.push_command(query_command(0, rand_ext()));
-        default: send_table(9, rand_ext());
-      endcase
-      repeat (30) ring.read(REG_STATUS, value);
-      wait_idle();
+    for (int index = 0; index < 240; index++) begin
+      if (index % 2 == 0) ingress.push_command(count_command(rand_range(9, 12), 0), rand_range(2, 40));
+      else ingress.push_command(query_command(0, rand_ext()), rand_range(2, 40));
     end
+    send_table(9, rand_ext());
+    while (!core_idle || ingress.pending.size() > 0) ring.read(REG_STATUS, value);
+    repeat (30) ring.read(REG_STATUS, value);
   endtask
 
   task automatic test_core_reset();

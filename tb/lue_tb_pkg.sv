@@ -214,7 +214,15 @@ package lue_tb_pkg;
           if (end_time + window < read_time) break;
           continue;
         end
-        seen = {seen, $sformatf(" %08h/%08h", value[entry], mask[entry])};
+        begin
+          string item;
+          bit known;
+          item = $sformatf(" %08h/%08h", value[entry], mask[entry]);
+          known = 0;
+          for (int at = 0; at + item.len() <= seen.len(); at += item.len())
+            if (seen.substr(at, at + item.len() - 1) == item) known = 1;
+          if (!known) seen = {seen, item};
+        end
         if (((read_value ^ value[entry]) & mask[entry]) == 0) return 1;
       end
       return 0;
