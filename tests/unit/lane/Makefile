@@ -53,7 +53,7 @@ $(foreach m,$(SIZES),$(eval FILES_inverter_m$(m) := $(BUILD)/lue_pkg_m$(m).sv $(
 $(foreach m,$(SIZES),$(eval TOP_lane_m$(m) := tb_lue_lane))
 $(foreach m,$(SIZES),$(eval FILES_lane_m$(m) := $(BUILD)/lue_pkg_m$(m).sv $(filter-out rtl/common/lue_pkg.sv,$(LANE_FILES)) tests/unit/lane/tb_lue_lane.sv))
 
-.PHONY: all sim verilator $(RUNS)
+.PHONY: all sim verilator gate $(RUNS)
 all: sim verilator
 
 sim: $(addprefix sim-,$(RUNS))
@@ -84,3 +84,21 @@ verilator-%: $(foreach m,$(SIZES),$(BUILD)/lue_pkg_m$(m).sv)
 		|| { tail -20 $(BUILD)/$*.verilator.log; exit 1; }
 	@grep -q "$(TOP_$*) PASSED" $(BUILD)/$*.verilator.log || { tail -20 $(BUILD)/$*.verilator.log; exit 1; }
 	@grep "$(TOP_$*) PASSED" $(BUILD)/$*.verilator.log
+
+# The lane bench on a synthesized netlist (by default the flow's), in four
+# states from unknown, with the gate-level cell models. Not part of all,
+# because it needs the netlist: run 'make synth LEVEL=lue_lane' first.
+REVISION ?= a
+GATE_NETLIST ?= $(ROOT)/build/lue_lane-$(REVISION)/synth/lue_lane.v
+GATE_CELLS := $(ROOT)/build/gate/cells/asap7_cells.v
+
+gate:
+	@test -f $(GATE_NETLIST) || { echo "no netlist $(GATE_NETLIST)"; exit 1; }
+	$(MAKE) -C $(ROOT) -f tests/gate/Makefile cells
+	@mkdir -p $(BUILD)
+	cd $(ROOT) && $(call SIM_RUN,tb_lue_lane,-nospecify -I tests/unit/lane rtl/common/lue_pkg.sv $(GATE_CELLS) \
+		tb/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x128.sv \
+		rtl/models/fakeregfile_128x64.sv $(GATE_NETLIST) tests/unit/lane/tb_lue_lane.sv) > $(BUILD)/gate.sim.log 2>&1 \
+		|| { tail -20 $(BUILD)/gate.sim.log; exit 1; }
+	@grep -q "tb_lue_lane PASSED" $(BUILD)/gate.sim.log || { tail -20 $(BUILD)/gate.sim.log; exit 1; }
+	@grep -h "latency\|tb_lue_lane PASSED" $(BUILD)/gate.sim.log
