@@ -79,6 +79,7 @@ module tb_lue_lane;
     int query_sums_seen = 0;
     int forward_latency = -1;
     int rounds_seen = 0;
+    int round_a_cycle = 0;
     int finals_seen = 0;
     ext_value_t round_expected [3];
     ext_value_t final_expected [2];
@@ -218,12 +219,14 @@ module tb_lue_lane;
                 end
                 UP_ROUND_A: begin
                     rounds_seen++;
+                    round_a_cycle = cycle;
                     if (up_data !== {e_pack(round_expected[1]), e_pack(round_expected[0])}) begin
                         fail($sformatf("ROUND_A of round %0d: got %h, expected %h %h", rounds_seen, up_data, e_pack(round_expected[1]), e_pack(round_expected[0])));
                     end
                 end
                 UP_ROUND_B: begin
                     if (up_data !== {128'd0, e_pack(round_expected[2])}) fail($sformatf("ROUND_B of round %0d", rounds_seen));
+                    if (cycle != round_a_cycle + 1) fail("ROUND_B not in the cycle after ROUND_A");
                     -> round_done;
                 end
                 UP_FINAL: begin
