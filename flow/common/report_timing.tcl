@@ -25,6 +25,20 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_design_area
 
+# worst paths by kind of endpoint, since scan ports carry test paths only
+puts "worst slack to registers and macros"
+report_checks -path_delay max -to [all_registers -data_pins] -format end -group_path_count 5
+set functional_outputs {}
+foreach port [all_outputs] {
+    if { ![string match scan_* [get_name $port]] } {
+        lappend functional_outputs $port
+    }
+}
+puts "worst slack to functional outputs"
+report_checks -path_delay max -to $functional_outputs -format end -group_path_count 5
+puts "worst slack to scan outputs"
+report_checks -path_delay max -to [get_ports -quiet scan_out*] -format end -group_path_count 3
+
 # cell count by threshold flavour
 set counts [dict create L 0 R 0 SL 0 other 0]
 set total 0
