@@ -641,7 +641,7 @@ module lue_batch_inverter
 
     always_ff @(posedge clk) begin
         if (frame_cycle == INVERSE_DONE) begin
-            inverse_held <= inverse_result;
+            inverse_held <= meta_zero[INVERSE_DONE_FRAMES] ? '0 : inverse_result;
         end
     end
 
@@ -652,7 +652,7 @@ module lue_batch_inverter
 
     assign table_inverse_valid = emit && !emit_query;
     assign table_inverse_row = {meta_block[META_DEPTH-1], emit_value};
-    assign table_inverse_value = meta_zero[META_DEPTH-1] ? '0 : ext_pack(inverse_held[0], inverse_held[1], inverse_held[2], inverse_held[3]);
+    assign table_inverse_value = ext_pack(inverse_held[0], inverse_held[1], inverse_held[2], inverse_held[3]);
 
     // up bus, a cycle earlier from the last level where the schedule allows
     logic [3:0][30:0] inverse_up;
