@@ -1,0 +1,84 @@
+Top, revision A: placement
+==========================
+
+The top was built from ``designs/lue_top.json`` with ``make top``, on the RTL
+of 19:47 (after commit e6c3ca4): 56,445 cells and 14,856 registers of its own,
+with the eight lanes as the hardened views of lane-a-03.
+
+Floorplan
+---------
+
+The outline is 704.496 x 440.10 um. The lanes sit in two rows of four,
+u_lane_0, 2, 4 and 6 in the north row (R0) and u_lane_1, 3, 5 and 7 in the
+south row (MX), 8.016 um apart, with the 65.34 um spine between the rows. The
+channels and the strips beside the outer lanes carry soft placement blockages,
+so that only repeaters land there. The spine holds 10,344 um2 of cells at the
+floorplan, about 22% of its area.
+
+The first floorplan placed the pins of the central channels outside the
+channels, because the macro placer took each lane 0.096 um east, onto the
+0.144 um grid where both the lane's M3 and M5 pins meet the top's tracks. The
+west edge margin is now 1.728 um, on that grid, and the pins follow.
+
+Placement
+---------
+
+``make check`` passes: pin sides, the side band (the lowest side pin at
+213.6 um, well above the southern tenth at 44.0 um),
+lane orientations and order, channels of 8.016 um, eight chains (48 to 54 with
+2,096 or 2,097 flops, 55 with the 181 ring flops) and a buffered scan enable.
+
+The top misses at placement, in three groups:
+
+===============================================  ==========  ==================
+Endpoints                                        WNS (ps)    Cause
+===============================================  ==========  ==================
+``scan_out[36]`` to ``scan_out[47]``             -281.2      wire
+registers of the core clock                      -161.0      logic
+functional outputs (``out_*``, ``in_ready``)     +38.0
+===============================================  ==========  ==================
+
+**Scan outputs of lanes 6 and 7.** The functional constraints give every scan
+port a 450 ps budget on the core clock. A chain that ends in lane 7 runs from
+the lane's pin in the south-east to the north pins in the central channel,
+more than 300 um away. Its buffers alone take 410 ps:
+
+::
+
+    295.8  295.8 v u_lane_7/scan_out[2] (lue_lane)
+     19.0  705.2 v scan_out[44] (out)
+                 -281.2   slack (VIOLATED)
+
+These are test paths, which the shift mode times at 10 ns. They should not
+carry the functional budget, or they need a register at the channel.
+
+**Core registers.** These paths are in the RTL and must be fixed there:
+
+* ``u_total_inverter.op_m1a[13]`` to
+  ``u_total_inverter.u_mul1.g_level[5].next_rows[0][20]``, -161 ps. The
+  operand bit fans out to 31 partial products through one buffer (54 ps), and
+  the stage then adds through seven full adders in a row (``FAx1``, about
+  75 ps each). The first stage of the two-stage multiplier holds too many
+  levels of the carry-save tree.
+* ``in_valid`` to ``u_round_sum.sum_g2[2]``, -161 ps. The ingress valid comes
+  in 405 ps after the edge and passes about 20 gates of the ingress decode
+  before it enables the round-sum register. The input should be registered
+  before it reaches the round sums.
+* ``u_final_rounds.folding`` to ``u_final_rounds.operand_b[25]``, -159 ps. The
+  folding flag drives 34 and 15 loads through two buffers (150 ps) and then a
+  select tree of about 15 levels into the operand register. A copy of the flag
+  for each operand word, or a registered select, takes the fan-out off the
+  path.
+
+The paths from ``rst_n`` into the lanes' ``rst`` pins meet their 901 ps bound
+with 57 ps to spare.
+
+Not checked
+-----------
+
+The clock tree, routing and the IR drop of the M5 to M9 grid were not run.
+The lane views come from a placed lane without a clock tree. The flow's own
+constraints also bound the path from ``rst_ring_n`` through the test bypass of
+the ring's reset to ``ring_out_valid`` at 901 ps against a 4 ns output delay,
+which cannot be met, and repair spends its effort there. In the functional
+mode that path is cut by ``test_mode`` = 0.
