@@ -412,7 +412,7 @@ Op    Name        Fields
 4     ROUND_B     ``up_data[127:0]`` g(2) of the lane's part, the next cycle
 5     FINAL       ``up_data`` {t, m}, the lane's last folded pair
 6     QUERY_SUM   ``up_data[127:0]`` the lane's running query sum, sent
-                  one frame after the last inverse of each query batch
+                  F - 1 cycles after the last inverse of each query batch
 ====  ==========  ======================================================
 
 ``up_busy`` is high from reset until the lane has cleared its memories, and

@@ -158,22 +158,33 @@ of the batch's beats.
 Latency of a batch's first inverse
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-=================================================  ======
-Step                                                Cycles
-=================================================  ======
-Ingress register and deal into the lane buffer         3
-Forward pass, 64 frames, last product included       448
-Lane to top                                            2
-Batch-total inverse                                  100 at most
-Top to lane                                            2
-Wait for the lane's next frame boundary                6 at most
-First backward product                                 7
-Egress pipeline and output register                    5
-Total                                                573 at most
-=================================================  ======
+The plan budgeted the steps below, 573 cycles at most against the limit of
+590. The built design takes 570, which the bench measures for every batch.
 
-Because every step is fixed, every batch has the same latency. The bench
-measures it, and the run records give the figure of the built design.
+=====================================================  ========  =====
+Step                                                   Plan      Built
+=====================================================  ========  =====
+Ingress register and down bus to the lane's register   3         3
+Lane register to the start of the forward pass         in next   1
+Forward pass, 64 frames, and the TOTAL register        448       449
+Lane to top, total inverse (86), top to lane           104       95
+Wait for the backward frame boundary                   6 at most 4
+First backward product with its post-adds              7         14
+Up bus to the egress output register                   5         4
+Total                                                  573       570
+=====================================================  ========  =====
+
+The first backward product takes two frames' worth of cycles because its
+post-add tree is four levels deep. Every step is fixed, and the slots place
+every lane's total in the same phase of its frames, so the wait is always 4
+cycles and every batch has the same latency.
+
+**Zero differences.** A value equal to alpha, possible only for an alpha in
+the base field, gives a difference of zero. The forward pass enters it into
+the chain as 1 and keeps a zero flag with it in the prefix word, in bit 31 of
+a difference coefficient, which is otherwise always clear. The backward pass
+then gives zero for that value alone, and 1 / (alpha - v) for the others, as
+a batch without the value would.
 
 Sumcheck
 --------
