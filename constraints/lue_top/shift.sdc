@@ -22,14 +22,32 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival clk_ring]
-set_input_delay {*}$core -max 4000 [get_ports {in_valid in_cmd in_data* chal_* rst_n scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {in_valid in_cmd in_data* chal_* rst_n scan_in*}]
-set_output_delay {*}$core -max 4000 [get_ports {in_ready out_* scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {in_ready out_* scan_out*}]
+set_input_delay {*}$core -max 4000 [get_ports {in_valid in_cmd in_data* chal_* rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {in_valid in_cmd in_data* chal_* rst_n}]
+set_output_delay {*}$core -max 4000 [get_ports {in_ready out_*}]
+set_output_delay {*}$core -min 0 [get_ports {in_ready out_*}]
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_* rst_ring_n}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_* rst_ring_n}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
+
+# Chains 0 to 54 shift on the core clock and chain 55 on the ring clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 55} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_in [get_ports {scan_in[55]}]
+set ring_scan_out [get_ports {scan_out[55]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 4000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # The ring copies cross by four-phase handshakes, as in the functional mode.
 set_max_delay 901 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
