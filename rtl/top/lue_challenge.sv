@@ -27,8 +27,9 @@ module lue_challenge
         end
     end
 
+    // follows the pin while waiting, so that the enable is a register
     always_ff @(posedge clk) begin
-        if (chal_valid & waiting) begin
+        if (waiting) begin
             challenge <= chal_data;
         end
     end

@@ -2,7 +2,8 @@
 // fixed priority: TOTAL_INV, batch beats, COUNT deals, then the one pending
 // message (ALPHA, ABORT, SUMCHECK or CHALLENGE). Each lane column gets its own
 // copy of the bus registers, placed beside it, so every lane sees the same
-// transfer in the same cycle.
+// transfer in the same cycle. The crossbar's deals take one register more,
+// so that only a short mux lies before the wires to the far columns.
 //
 // A TOTAL_INV goes out at a fixed slot phase. The beat it meets is moved to a
 // one-entry skid and the beats behind it follow one cycle late until the
@@ -54,6 +55,10 @@ module lue_down_bus
     logic [15:0]  send_info;
     logic [255:0] send_data;
 
+    logic         deal_valid;
+    logic [7:0]   deal_sel;
+    logic [255:0] deal_data;
+
     logic         bus_valid;
     logic [2:0]   bus_op;
     logic [7:0]   bus_sel;
@@ -84,6 +89,20 @@ module lue_down_bus
         end
     end
 
+    // COUNT deals, a cycle behind the crossbar
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            deal_valid <= 1'b0;
+        end else begin
+            deal_valid <= count_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        deal_sel <= count_sel;
+        deal_data <= count_data;
+    end
+
     // arbitration
     always_comb begin
         message_taken = 1'b0;
@@ -101,10 +120,10 @@ module lue_down_bus
             bus_sel = 8'd1 << send_lane;
             bus_info = send_info;
             bus_data = send_data;
-        end else if (count_valid) begin
+        end else if (deal_valid) begin
             bus_op = DN_COUNT;
-            bus_sel = count_sel;
-            bus_data = count_data;
+            bus_sel = deal_sel;
+            bus_data = deal_data;
         end else if (message_valid) begin
             message_taken = 1'b1;
             bus_op = message_op;
@@ -140,6 +159,6 @@ module lue_down_bus
     assert property (@(posedge clk) disable iff (rst !== 1'b0) (total_valid & beat_valid) |-> ~beat_critical);
     assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_valid |-> ~(skid_critical | (beat_valid & beat_critical)));
     // COUNT deals and batch beats belong to different operations
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(count_valid & (beat_valid | skid_valid | total_valid)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(deal_valid & (beat_valid | skid_valid | total_valid)));
 
 endmodule

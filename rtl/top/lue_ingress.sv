@@ -142,7 +142,15 @@ module lue_ingress
     logic         bad_beat_q;
     logic         bad_cmd;
 
-    assign in_ready = ready_q;
+    // the port has a register of its own, placed at the west edge
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            in_ready <= 1'b0;
+        end else begin
+            in_ready <= ready_next;
+        end
+    end
+
     assign take = in_valid & ready_q;
     assign take_data = take & ~in_cmd;
 
@@ -510,7 +518,8 @@ module lue_ingress
     end
 
     // status
-    assign busy = state != ST_IDLE;
+    // a command being decoded shows as idle until its operation starts
+    assign busy = (state != ST_IDLE) & (state != ST_DECODE);
     assign operation = op_code;
     assign clearing = state == ST_CLEAR;
 

@@ -138,9 +138,9 @@ module lue_round_sum
             sum_valid <= operand_last & ~operand_query;
             query_valid <= operand_last & operand_query;
             if (operand_valid) begin
-                sum_g0 <= ext_add(operand_first ? '0 : sum_g0, operand_a[127:0]);
-                sum_g1 <= ext_add(operand_first ? '0 : sum_g1, operand_a[255:128]);
-                sum_g2 <= ext_add(operand_first ? '0 : sum_g2, operand_b);
+                sum_g0 <= operand_first ? operand_a[127:0] : ext_add(sum_g0, operand_a[127:0]);
+                sum_g1 <= operand_first ? operand_a[255:128] : ext_add(sum_g1, operand_a[255:128]);
+                sum_g2 <= operand_first ? operand_b : ext_add(sum_g2, operand_b);
             end
         end
     end

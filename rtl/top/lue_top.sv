@@ -41,12 +41,13 @@ module lue_top
 );
 
     // Cycle in which a TOTAL_INV is at the lane's port, counted from the cycle
-    // its batch's first beat was taken. The lane's total is at the up port at
-    // T0 + 451 and the inverse is held from T0 + 540 with the inverter's 86
-    // cycles, so 548 leaves the lane 7 cycles of slack, and the lane takes it
-    // on a frame boundary (T0 + 3 + 7i). The bus cycle before it lies 42 to 45
+    // its batch's first beat was taken. The lane's total reaches the up port
+    // at T0 + 452 and the inverse is held from T0 + 541, with the inverter's
+    // 86 cycles. The lane starts its backward pass at the same frame boundary
+    // for any arrival from T0 + 545 to T0 + 551, so we take the last one and
+    // keep 9 cycles of slack. The bus cycle before it then lies 45 to 48
     // cycles past a slot phase, where no beat is at its deadline.
-    localparam int TOTAL_INV_OFFSET = 548;
+    localparam int TOTAL_INV_OFFSET = 551;
 
     logic rst;
     logic lane_rst_q;

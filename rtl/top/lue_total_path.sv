@@ -5,7 +5,7 @@
 module lue_total_path
     import lue_pkg::*;
 #(
-    parameter int OFFSET = 548
+    parameter int OFFSET = 551
 ) (
     input  logic         clk,
     input  logic         rst,
