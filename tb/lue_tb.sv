@@ -605,6 +605,22 @@ module lue_tb;
     expect_errors((1 << ERR_INDEX_RANGE) | (1 << ERR_BAD_BEAT), "INDEX_RANGE and BAD_BEAT");
     clear_errors((1 << ERR_INDEX_RANGE) | (1 << ERR_BAD_BEAT));
 
+    // The bound moves with k
+    for (int k = 10; k <= 12; k++) begin
+      random_rows(k, 2, 100, slots);
+      send_count(k, slots);
+      wait_idle();
+      ring_settle();
+      ring_expect(REG_ERRORS, 0, $sformatf("rows below 2^%0d", k));
+      if (k < 12) begin
+        slots[6] = 32'h8000_0000 | (1 << k) | rand_range(0, (1 << k) - 1);
+        send_count(k, slots);
+        wait_idle();
+        expect_errors(1 << ERR_INDEX_RANGE, $sformatf("a row beyond 2^%0d", k));
+        clear_errors(1 << ERR_INDEX_RANGE);
+      end
+    end
+
     // Underrun of batch 1 beat 3; the other batches and the query sum go on
     random_queries(4, 60, queries);
     offsets.delete();
@@ -776,6 +792,30 @@ module lue_tb;
     send_table(9, rand_ext());
     send_sumcheck(9);
     wait_idle();
+
+    // In the middle of a sumcheck round, then one on the cleared inverse column
+    random_rows(10, 12, 100, slots);
+    send_count(10, slots);
+    send_table(10, rand_ext());
+    wait_idle();
+    random_rows(10, 30, 100, slots);
+    send_count(10, slots);
+    challenge_delay_min = 2;
+    challenge_delay_max = 6;
+    send_sumcheck(10);
+    begin
+      int already;
+      already = challenges_sent;
+      while (challenges_sent < already + 4) @(posedge clk);
+    end
+    cycles(rand_range(5, 60));
+    core_reset(16, 0.21);
+    wait_ready();
+    random_rows(10, 16, 100, slots);
+    send_count(10, slots);
+    send_sumcheck(10);
+    wait_idle();
+    if (last_final_m == 0) fail("sumcheck after the core reset: FINAL m is zero, so the counts were not seen");
     expect_errors(0, "core reset ERRORS");
     settle_and_check_counts("core reset");
     ring_expect(REG_ID, ID_VALUE, "ID after core resets");
@@ -1003,7 +1043,15 @@ module lue_tb;
     wait_idle();
     expect_errors(1 << ERR_UNDERRUN, "table UNDERRUN");
     clear_errors(1 << ERR_UNDERRUN);
+
+    // The one table size not used elsewhere
+    random_rows(11, 40, 100, slots);
+    send_count(11, slots);
+    send_table(11, rand_ext());
+    send_sumcheck(11);
+    wait_idle();
     settle_and_check_counts("underrun");
+    ring_expect(REG_ERRORS, 0, "k = 11 ERRORS");
   endtask
 
   // Case files from the Python model
