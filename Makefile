@@ -76,7 +76,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing image check clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts image check clean FORCE
 
 all: lane top
 
@@ -185,9 +185,14 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 timing: $(BUILD)/timing_place.txt
 
+timing_cts: $(BUILD)/timing_cts.txt
+
 $(BUILD)/timing_place.txt: $(RESULTS)/3_place.odb
-	DESIGN_DB=$< TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' LIB_DIR=$(LIB_DIR) \
-		$(PNR) $(ROOT)/flow/common/report_timing.tcl > $@ 2>&1 || { tail $@; exit 1; }
+$(BUILD)/timing_cts.txt: $(RESULTS)/4_cts.odb
+
+$(BUILD)/timing_%.txt:
+	DESIGN_DB=$< TIMING_STAGE=$* TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' \
+		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/report_timing.tcl > $@ 2>&1 || { tail $@; exit 1; }
 	@grep -E '^(tns|wns|worst slack|cells|flavour)' $@
 
 image: $(BUILD)/$(LEVEL)_placed.png

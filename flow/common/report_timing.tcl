@@ -1,4 +1,4 @@
-# Placed timing of the functional mode at the slow corner
+# Timing of a saved stage in the functional mode at the slow corner
 
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -10,14 +10,24 @@ foreach library $::env(EXTRA_LIBS) {
 }
 
 read_db $::env(DESIGN_DB)
+if { $::env(TIMING_STAGE) ne "place" } {
+    set ::clock_tree_built 1
+}
 foreach sdc $::env(TIMING_SDC) {
     read_sdc $sdc
+}
+if { $::env(TIMING_STAGE) ne "place" } {
+    set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
 report_units
 report_tns
+if { $::env(TIMING_STAGE) ne "place" } {
+    report_clock_skew
+    report_clock_latency
+}
 report_wns
 report_worst_slack -max
 report_worst_slack -min
