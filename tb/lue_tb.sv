@@ -855,11 +855,13 @@ module lue_tb;
     send_sumcheck(9);
     wait_idle();
 
-    // A second, minimal one while the core idles
+    // A second, minimal one while the core idles, with no random writes to SCRATCH after it
+    ring.background = 0;
     ring_reset(4);
     ring_cycles(4);
     #1;
     ring_expect(REG_SCRATCH, 0, "SCRATCH after the second ring reset");
+    ring.background = 1;
     settle_and_check_counts("ring reset");
     expect_errors(0, "ring reset ERRORS");
   endtask
