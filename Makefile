@@ -81,7 +81,7 @@ FORCE:
 all: lane top
 
 lane:
-	$(MAKE) LEVEL=lue_lane REVISION=$(REVISION) place views check
+	$(MAKE) LEVEL=lue_lane REVISION=$(REVISION) place cts views check
 
 top:
 	$(MAKE) LEVEL=lue_top REVISION=$(REVISION) place check
@@ -150,7 +150,9 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-# the lane's abstract and timing views, one session for each corner
+# The lane's abstract and timing views, one session for each corner. They are
+# taken after the clock tree, so that the clock pin shows its root buffer and
+# the arcs the tree's latency.
 VIEW_CORNERS = slow typical fast
 views: $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lue_lane_$(corner).lib) $(LANE_VIEWS)/lue_lane.lef
 
@@ -158,11 +160,11 @@ $(LANE_VIEWS)/views.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_VIEWS)/lue_lane.lef: $(RESULTS)/3_place.odb
+$(LANE_VIEWS)/lue_lane.lef: $(RESULTS)/4_cts.odb
 	@mkdir -p $(@D)
 	DESIGN_DB=$< VIEW_LEF=$@ $(PNR) $(ROOT)/flow/common/write_lef.tcl
 
-$(LANE_VIEWS)/lue_lane_%.lib: $(RESULTS)/3_place.odb $(LANE_VIEWS)/views.sdc
+$(LANE_VIEWS)/lue_lane_%.lib: $(RESULTS)/4_cts.odb $(LANE_VIEWS)/views.sdc
 	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEWS)/views.sdc VIEW_LIB=$@ \
 		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/write_views.tcl
 

@@ -15,7 +15,9 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
 }
 
 read_db $::env(DESIGN_DB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
