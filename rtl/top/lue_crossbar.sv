@@ -90,6 +90,15 @@ module lue_crossbar (
         load_spread = ~|load_lane_two;
     end
 
+    function automatic logic [3:0] count_ones(logic [7:0] bits);
+        logic [3:0] count;
+        count = '0;
+        for (int n = 0; n < 8; n++) begin
+            count = count + 4'(bits[n]);
+        end
+        return count;
+    endfunction
+
     // held beat
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -142,7 +151,7 @@ module lue_crossbar (
     assign release_now = ~|lane_two;
     assign release_next = ~|lane_three;
     assign fresh = fresh_q;
-    assign fresh_count = 4'($countones(pending & {8{fresh_q}}));
+    assign fresh_count = count_ones(pending & {8{fresh_q}});
     assign range_error = range_error_q;
 
 endmodule

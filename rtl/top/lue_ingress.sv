@@ -403,6 +403,15 @@ module lue_ingress
         end
     end
 
+    function automatic logic [3:0] count_ones(logic [7:0] bits);
+        logic [3:0] count;
+        count = '0;
+        for (int n = 0; n < 8; n++) begin
+            count = count + 4'(bits[n]);
+        end
+        return count;
+    endfunction
+
     // batches in flight between their last beat and their last inverse
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -416,7 +425,7 @@ module lue_ingress
         if (rst) begin
             outstanding <= '0;
         end else begin
-            outstanding <= outstanding + 8'(batch_kept_q) - 8'($countones(batch_done));
+            outstanding <= outstanding + 8'(batch_kept_q) - 8'(count_ones(batch_done));
         end
     end
 
