@@ -14,7 +14,7 @@ SEED ?= 1
 VERILATOR ?= verilator
 VERILATOR_JOBS ?= 4
 
-BENCHES := tb_crossbar tb_slot_timer tb_ring
+BENCHES := tb_crossbar tb_slot_timer tb_down_bus tb_ring
 
 INGRESS_FILES := \
 	rtl/common/lue_pkg.sv \
@@ -26,6 +26,10 @@ INGRESS_FILES := \
 
 FILES_tb_crossbar := $(INGRESS_FILES) tests/unit/top/tb_crossbar.sv
 FILES_tb_slot_timer := $(INGRESS_FILES) tests/unit/top/tb_slot_timer.sv
+FILES_tb_down_bus := \
+	rtl/common/lue_pkg.sv \
+	rtl/top/lue_down_bus.sv \
+	tests/unit/top/tb_down_bus.sv
 FILES_tb_ring := \
 	rtl/common/lue_sync.sv \
 	rtl/common/lue_reset_sync.sv \
