@@ -1,15 +1,7 @@
-// Down bus arbiter and its registers. One transfer goes out a cycle, with a
-// fixed priority: TOTAL_INV, batch beats, COUNT deals, then the one pending
-// message (ALPHA, ABORT, SUMCHECK or CHALLENGE). Each lane column gets its own
-// copy of the bus registers, placed beside it, so every lane sees the same
-// transfer in the same cycle. The crossbar's deals take one register more,
-// so that only a short mux lies before the wires to the far columns.
-//
-// A TOTAL_INV goes out at a fixed slot phase. The beat it meets is moved to a
-// one-entry skid and the beats behind it follow one cycle late until the
-// ingress pauses. The top places the TOTAL_INV phases far enough from every
-// slot that the beats delayed this way were all taken ahead of their
-// deadlines, which the assertions below check.
+// Down bus arbiter and its registers. One transfer goes out a cycle, by fixed
+// priority: TOTAL_INV, batch beats, COUNT deals, then the one pending message
+// (ALPHA, ABORT, SUMCHECK or CHALLENGE). Each lane column has its own copy of
+// the bus registers beside it, so every lane sees a transfer in the same cycle.
 module lue_down_bus
     import lue_pkg::*;
 (
@@ -65,7 +57,9 @@ module lue_down_bus
     logic [15:0]  bus_info;
     logic [255:0] bus_data;
 
-    // beat stream, straight or through the skid
+    // A TOTAL_INV moves the beat it meets into the skid, and the beats behind
+    // it follow one cycle late until the ingress pauses. The top places the
+    // TOTAL_INV phases so that no beat held back this way is at its deadline.
     assign send_beat = skid_valid | beat_valid;
     assign send_lane = skid_valid ? skid_lane : beat_lane;
     assign send_info = skid_valid ? skid_info : beat_info;
@@ -89,7 +83,8 @@ module lue_down_bus
         end
     end
 
-    // COUNT deals, a cycle behind the crossbar
+    // COUNT deals take one register more, so that only a short mux lies
+    // before the wires to the far columns
     always_ff @(posedge clk) begin
         if (rst) begin
             deal_valid <= 1'b0;

@@ -40,13 +40,11 @@ module lue_top
     output logic [31:0]  ring_out_data
 );
 
-    // Cycle in which a TOTAL_INV is at the lane's port, counted from the cycle
-    // its batch's first beat was taken. The lane's total reaches the up port
-    // at T0 + 452 and the inverse is held from T0 + 541, with the inverter's
-    // 86 cycles. The lane starts its backward pass at the same frame boundary
-    // for any arrival from T0 + 545 to T0 + 551, so we take the last one and
-    // keep 9 cycles of slack. The bus cycle before it then lies 45 to 48
-    // cycles past a slot phase, where no beat is at its deadline.
+    // Cycle of a TOTAL_INV at the lane's port after its batch's first beat.
+    // The inverse is ready from T0 + 541, and the lane starts its backward
+    // pass on the same frame boundary for arrivals from T0 + 545 to T0 + 551,
+    // so the last of them keeps 9 cycles of slack. The bus cycle before it
+    // lies 45 to 48 cycles past a slot phase, where no beat is at its deadline.
     localparam int TOTAL_INV_OFFSET = 551;
 
     logic rst;
