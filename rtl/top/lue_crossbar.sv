@@ -116,8 +116,8 @@ module lue_crossbar (
         end
     end
 
-    // rows follow in_data whenever a beat may be taken; without a take the
-    // pending mask is empty and they are not read
+    // Rows follow in_data whenever a beat may be taken. Without a take the
+    // pending mask is empty, so they are not read.
     always_ff @(posedge clk) begin
         if (load_ready) begin
             for (int s = 0; s < 8; s++) begin

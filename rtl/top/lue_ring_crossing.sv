@@ -91,7 +91,7 @@ module lue_ring_crossing (
         end
     end
 
-    // error flags; a flag set in the cycle of its clear stays set
+    // error flags, where a set wins over a clear in the same cycle
     always_ff @(posedge clk) begin
         if (rst) begin
             errors <= '0;
