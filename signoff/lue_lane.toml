@@ -31,12 +31,24 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
 name = "up_*"
 modes = ["func"]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# In shift every port has the tester's 4 ns.
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]

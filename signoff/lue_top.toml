@@ -20,6 +20,52 @@ sdc = ["constraints/lue_top/mode_func.sdc", "constraints/lue_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/lue_top/shift.sdc"]
 
+# Scan ports carry data only in shift; the functional mode gives them the whole period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# In shift every other port has the tester's 4 ns too.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "the reset pins are asynchronous, and each goes through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift, test_mode takes each reset past its synchronizer, so that the tester drives it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_crossing.snap_req", "u_ring_crossing.snap_ack", "u_ring_crossing.clear_req", "u_ring_crossing.clear_ack"]
+reason = "requests and acknowledges of the four-phase handshakes between the core and the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_sync.q"]
+reason = "the core reset clears the ring's copies, through a synchronizer on the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.snap_data"]
+reason = "the core's snapshot is held while its request is high, and the ring takes it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.clear_data"]
+reason = "the clear mask is held while its request is high, and the core takes it after the synchronized request"
+
 [[macro]]
 name = "lue_lane"
 lef = "build/lue_lane-$revision/views/lue_lane.lef"
