@@ -248,3 +248,84 @@ Every macro is used only through its wrapper, and simulated by a behavioural
 model of our own with the LEF's pins. The kit ships one Liberty view of each
 macro for every corner, so timing at the macro pins, and every figure that
 rests on it, is an estimate.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.6:1 wide. The lanes stand in two rows of four,
+lanes 0, 2, 4 and 6 in the north row from west to east and lanes 1, 3, 5 and 7
+in the south row, so that lane pair n is one column. The south row is mirrored
+about the horizontal axis, so every lane's pins face the spine between the
+rows, which holds the top's logic. The ingress enters at the spine's west end
+and the egress and challenge leave at its east end. The channels between
+neighbouring lanes carry only routing and repeaters, under soft placement
+blockages. ``clk``, the resets and scan come down the north row's central
+channel, and the ring comes up the south row's.
+
+The sizes follow from the synthesized lane. At the floorplan the lane holds
+8,520 um2 of standard cells, scan flip-flops and taps included, and 9,292 um2
+of memories, so a lane width w gives each revision's lane height from its
+utilization (58% in A, 64% in B), with a core inset of 0.864 um at the sides
+and 0.81 um at the top and bottom:
+
+* A: (w - 1.728)(h_A - 1.62) = 17,812 / 0.58
+* B: (w - 1.728)(h_B - 1.62) = 17,812 / 0.64
+
+The outline is 4w + 3 x 8.016 + 2 x 1.728 wide and 2 h_A + s_A + 1.08 high,
+where s is the spine's height, and its ratio fixes w. The west and east pins
+need a band of about 39 um that both revisions' spines cover, counted from the
+north edge, so s_B = 39 + h_A - h_B. The two outlines differ in height by a
+multiple of 8.64 um, the smallest step on which the M4 and M6 tracks and the
+rows of both revisions line up, so that the side pins keep their tracks.
+
+==================  ==================  ==================
+Figure              Revision A          Revision B
+==================  ==================  ==================
+Lane                169.248 x 186.84    169.248 x 169.29
+Lane utilization    57.4%               63.4%
+Spine               65.34               57.24
+Channel             8.016               8.016
+Outline             704.496 x 440.10    704.496 x 396.90
+Outline ratio       1.601               1.775
+Side pin band       39.69 below 186.84 from the north edge
+==================  ==================  ==================
+
+All sizes are in um. In B the outline is 43.20 um lower, which is 9.8% of A's
+height, short of the southern tenth (44.01 um) that the NTT array takes. B's
+outline must therefore come down by one more step of 8.64 um, to 388.26 um,
+which is open.
+
+Inside a lane the eight memories sit along the far edge and the sides with
+their pin edges toward the logic: a column memory and a prefix memory down
+each side (mirrored on the west side), the other two column memories back to
+back in the middle of the far edge, and the two counter banks below them.
+Revision B's shorter lane takes the same placement. No west or east pin of
+the top lies in the southern tenth of the outline.
+
+Routing and power
+-----------------
+
+Lanes route on M2 to M6, with their pins on M3 and M5 on the edge toward the
+spine and their supply pins on M6. The top routes on M2 to M7. M7 is the only
+signal layer over the lanes and runs vertically, so horizontal top wiring stays
+in the spine and the channels. M8 and M9 carry power, fed at a regular array of
+bump sites on M9.
+
+The static drop budget of 2% of the supply on each rail is shared: 0.5% inside
+a lane and 1.5% in the top, because the drops of the two levels add. For the
+drop, each ``fakeram_256x128`` is taken at 3.5 mW, each ``fakeram7_64x256`` at
+3 mW and each ``fakeregfile_128x64`` at 2 mW.
+
+Clock tree
+----------
+
+The core clock enters on the north edge above the north row's central channel
+and runs down it to the centre of the spine, from where the top's tree is built.
+The lanes' own trees start at their clock pins. The top's tree is balanced
+against the registers inside the lanes, not against the lanes' clock pins, by
+taking each lane's insertion delay from its timing views at each corner. The
+lane's port budgets then hold at both levels, half a period each way
+(450 ps of input and output delay on ``dn_*``, ``rst`` and ``up_*``), and flat
+timing across the levels shows what is left. The ring clock enters on the
+north edge beside ``clk`` and feeds only the ring node in the south row's
+central channel.
