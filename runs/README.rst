@@ -2,26 +2,39 @@ Run records
 ===========
 
 Each run below was made with ``make`` from the project's root, four threads a
-run. Slacks are the functional mode at the slow corner (SS, 0.63 V, 100 C) on
-the placed layout, with ideal clocks, 5% derates, 27 ps setup and 8 ps hold
-uncertainty, and the scan flops and clock gates in place. Hold is read before
-the clock tree, so it only says that no path is short by construction. Area is
-the placed standard cells and macros, as the placer reports it. Global and
-detailed routing were not run, so overflow and DRC are not known yet.
+run. Slacks are the functional mode at the slow corner (SS, 0.63 V, 100 C),
+with 5% derates, 27 ps setup and 8 ps hold uncertainty, and the scan flops and
+clock gates in place. At placement the clocks are ideal, so hold there only
+says that no path is short by construction. Area is the standard cells and
+macros as the placer reports them. Detailed routing was not run, so DRC is
+not known yet.
 
-==========  ============  ==========  ==========  ========  ========  =======  ===========
-Run         Stage         WNS (ps)    TNS (ns)    Hold      Overflow  DRC      Area (um2)
-==========  ============  ==========  ==========  ========  ========  =======  ===========
-lane-a-01   placement     -116.1      -4.62       +6.1      not run   not run  not recorded
-lane-a-02   placement     +13.2       0           +1.2      not run   not run  not recorded
-lane-a-03   placement     +17.5       0           +5.5      not run   not run  18,179
-lane-b-01   placement     +10.2       0           +3.6      not run   not run  18,117
-top-a-01    placement     -281.2      -80.78      +27.4     not run   not run  264,674
-==========  ============  ==========  ==========  ========  ========  =======  ===========
+==========  ============  ==========  ==========  ========  ===============  =======  ===========
+Run         Stage         WNS (ps)    TNS (ns)    Hold      Overflow         DRC      Area (um2)
+==========  ============  ==========  ==========  ========  ===============  =======  ===========
+lane-a-01   placement     -116.1      -4.62       +6.1      not run          not run  not recorded
+lane-a-02   placement     +13.2       0           +1.2      not run          not run  not recorded
+lane-a-03   placement     +17.5       0           +5.5      not run          not run  18,179
+lane-b-01   placement     +10.2       0           +3.6      not run          not run  18,117
+lane-a-04   placement     +18.6       0           +11.0     not run          not run  18,086
+lane-a-04   clock tree    +15.1       0           +21.7     not run          not run  17,977
+lane-a-04   global route  +10.7       0           met       210 edges        not run  18,250
+top-a-01    placement     -281.2      -80.78      +27.4     not run          not run  264,674
+top-a-02    placement     -12.6       -0.039      +24.4     not run          not run  264,889
+top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not run  264,498
+top-a-02    global route  -203.9      -63.2       met       18,848 edges     not run  265,944
+==========  ============  ==========  ==========  ========  ===============  =======  ===========
+
+From the clock tree on, clocks are propagated. At global route the slacks are
+those of the flow's own report, which times both corners, and hold is met
+after the flow's hold repair. Overflow counts the gcell edges that exceed the
+router's adjusted capacity; on every one of them tracks are still free.
 
 The records that decided something:
 
 * ``lane-a.rst``: the lane's floorplan from its synthesized area, and setup
   repair at placement (lane-a-01 to lane-a-03, lane-b-01);
-* ``top-a.rst``: the top on the derived outline, and the paths that miss
-  (top-a-01).
+* ``lane-cts.rst``: the lane's clock tree and global route, and why its views
+  are now taken after the tree (lane-a-04);
+* ``top-a.rst``: the top on the derived outline, the paths that miss, and its
+  global route (top-a-01, top-a-02).

@@ -73,11 +73,55 @@ carry the functional budget, or they need a register at the channel.
 The paths from ``rst_n`` into the lanes' ``rst`` pins meet their 901 ps bound
 with 57 ps to spare.
 
+Second run
+----------
+
+Run top-a-02 took the top RTL of 20:13 (commit 8e6e30b, 57,300 cells and
+15,261 registers) with the constraints of commit 5d39180, which give the scan
+ports the whole core period in the functional file, and the lane views of
+lane-a-04 taken after the lane's clock tree. The floorplan check passes again.
+
+=============  ==========  ==========  ==========  =======
+Stage          WNS (ps)    TNS (ns)    Hold (ps)   SLVT
+=============  ==========  ==========  ==========  =======
+placement      -12.6       -0.039      +24.4       12.6%
+clock tree     -2.5        -0.009      +24.3       23.5%
+global route   -203.9      -63.2       met
+=============  ==========  ==========  ==========  =======
+
+At placement the worst paths are still those of the inverter's first
+multiplier stage (``u_total_inverter.u_mul1.g_level[5].next_rows[0][24]``,
+-12.6 ps), now within the 45 ps that placement may leave. The tree reaches the
+15,088 sinks of ``clk`` with 276 to 508 ps of latency. The lanes' clock pins
+come first (258 ps), because each lane adds its own 230 ps inside:
+
+::
+
+    [INFO CTS-0901]  Latency 276.1 - 508.1 ps, skew 232.0 ps, largest slew at a register 37.5 ps, wire 22253 um
+
+Global routing shows that the spine is short of horizontal tracks. Over the
+lanes only M7 is free for the top, and it runs north to south, so every wire
+along the spine shares M2, M4 and M6 there:
+
+::
+
+    M2             1408141        605605           43.01%             3 /  0 / 5910
+    M4             1449015        800342           55.23%             3 /  0 / 9243
+    M6              879262        496270           56.44%             3 /  0 / 6268
+    [INFO GRT-9011] Tightest area (345.4, 185.8) (347.7, 188.1) um: 123% of what detailed routing can fill; 2.1% of the die is above 100%.
+
+The worst path after global route runs from ``u_lane_0/up_data[56]`` through
+15 repair buffers to ``g_collect[0].u_collect.data[56]``, -203.9 ps: the lane's
+collect registers are placed away from its pins, and the wire detours round
+the crowded middle of the spine. Either the collect registers must be held
+next to their lane's pins (a region for each), or the spine needs more
+height, which the floorplan derivation would then take from the side band.
+
 Not checked
 -----------
 
-The clock tree, routing and the IR drop of the M5 to M9 grid were not run.
-The lane views come from a placed lane without a clock tree. The flow's own
+Detailed routing, DRC and the IR drop of the M5 to M9 grid were not run. The
+flow's own
 constraints also bound the path from ``rst_ring_n`` through the test bypass of
 the ring's reset to ``ring_out_valid`` at 901 ps against a 4 ns output delay,
 which cannot be met, and repair spends its effort there. In the functional
