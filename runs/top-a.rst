@@ -121,8 +121,7 @@ Not checked
 -----------
 
 Detailed routing, DRC and the IR drop of the M5 to M9 grid were not run. The
-flow's own
-constraints also bound the path from ``rst_ring_n`` through the test bypass of
-the ring's reset to ``ring_out_valid`` at 901 ps against a 4 ns output delay,
-which cannot be met, and repair spends its effort there. In the functional
-mode that path is cut by ``test_mode`` = 0.
+flow's own constraints also bound the path from ``rst_ring_n`` through the
+test bypass of the ring's reset to ``ring_out_valid`` at 901 ps against a 4 ns
+output delay, which cannot be met, and repair spends its effort there. In the
+functional mode that path is cut by ``test_mode`` = 0.
