@@ -76,7 +76,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts image check clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts image check grid clean FORCE
 
 all: lane top
 
@@ -176,6 +176,10 @@ check: $(BUILD)/$(LEVEL)_placed.def
 		--floorplan $(BUILD)/$(LEVEL)_floorplan.def --lef $(CHECK_LEFS) \
 		--max-layer $(MAX_ROUTING_LAYER) --power-pins $(POWER_PIN_LAYER) \
 		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }")
+
+# supply nets of the placed layout
+grid: $(RESULTS)/3_place.odb
+	DESIGN_DB=$< GRID_REPORT=$(BUILD)/grid $(PNR) $(ROOT)/flow/common/check_grid.tcl
 
 clean:
 	rm -rf $(BUILD)
