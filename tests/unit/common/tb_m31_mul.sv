@@ -98,12 +98,31 @@ module tb_m31_mul;
             apply(x, z);
         end
 
+        // Sparse and dense operands, which give long runs of equal bits and
+        // so the Booth digits 0 and -0 at two stages.
+        for (int n = 0; n < RANDOM_PAIRS; n++) begin
+            logic [30:0] x;
+            logic [30:0] z;
+            x = 31'($urandom());
+            z = 31'($urandom());
+            case (n % 4)
+                0: x = x & 31'($urandom()) & 31'($urandom());
+                1: x = x | 31'($urandom()) | 31'($urandom());
+                2: z = z | 31'($urandom()) | 31'($urandom());
+                default: begin
+                    x = x & 31'($urandom());
+                    z = z | 31'($urandom());
+                end
+            endcase
+            apply(x, z);
+        end
+
         // drain
         @(negedge clk);
         applied = 1'b0;
         repeat (4) @(negedge clk);
 
-        if (errors != 0 || checked < 2 * RANDOM_PAIRS) begin
+        if (errors != 0 || checked < 4 * RANDOM_PAIRS) begin
             $error("tb_m31_mul FAILED: %0d errors in %0d checks", errors, checked);
         end else begin
             $display("tb_m31_mul PASSED: %0d checks", checked);
