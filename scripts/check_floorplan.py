@@ -414,6 +414,33 @@ def check_top(layout, report, args, sizes):
                      "ring pins inside the south row's central channel")
 
 
+def lane_rows(layout, sizes):
+    rows = defaultdict(list)
+    for name, (master, location) in layout.components.items():
+        if master == "lue_lane" and location:
+            number = int(re.search(r"(\d+)$", name).group(1))
+            rows[number % 2].append((location[0], number, outline_of(master, location, sizes)))
+    return rows
+
+
+def check_channel_cells(layout, report, rows):
+    """Channels between lanes hold only repeaters, taps and wiring."""
+    channels = []
+    for members in rows.values():
+        members = sorted(members)
+        for (_, _, a), (_, _, b) in zip(members, members[1:]):
+            channels.append((a[2], a[1], b[0], a[3]))
+    logic = []
+    for name, (master, location) in layout.components.items():
+        if location is None or master == "lue_lane" or REPEATERS.match(master) or master.startswith("TAPCELL"):
+            continue
+        x, y, _ = location
+        if any(x1 <= x < x2 and y1 <= y < y2 for x1, y1, x2, y2 in channels):
+            logic.append(name)
+    report.check(not logic, "channels hold only repeaters and taps (%d other cells%s)"
+                 % (len(logic), ", such as " + logic[0] if logic else ""))
+
+
 def check_settings(report, args, level):
     layers = LANE_LAYERS if level == "lue_lane" else TOP_LAYERS
     report.check(args.max_layer == layers["signal"], "routing layers M2 to %s (wanted %s)" % (args.max_layer, layers["signal"]))
@@ -442,6 +469,7 @@ def main():
         check_keep_outs(layout, report, sizes, 1.0)
     else:
         check_top(floorplan, report, args, sizes)
+        check_channel_cells(layout, report, lane_rows(layout, sizes))
     check_scan(layout, report, args.level)
     check_scan_enable(layout, report)
     print("%s: %d failed" % ("FAILED" if report.failures else "PASSED", report.failures))
