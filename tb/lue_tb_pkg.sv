@@ -72,8 +72,12 @@ package lue_tb_pkg;
     return low + int'(rand32() % (high - low + 1));
   endfunction
 
+  // One draw in eight is an edge value, for the carries of the multipliers
   function automatic base_t rand_base();
     base_t value;
+    base_t edges[12] = '{0, 1, 2, MODULUS - 1, MODULUS - 2, MODULUS / 2, 32'h4000_0000, 32'h3fff_ffff,
+                         32'h0001_0000, 32'h0000_ffff, 32'h5555_5555, 32'h2aaa_aaaa};
+    if (rand32() % 8 == 0) return edges[rand32() % 12];
     value = rand32() & 32'h7fff_ffff;
     if (value == MODULUS) value = 0;
     return value;
