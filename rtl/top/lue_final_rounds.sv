@@ -2,7 +2,8 @@
 // product runs schoolbook as 16 base products on one multiplier, and each
 // product is added, doubled or negated as needed, straight into the
 // coefficient it belongs to. The folds work in place, pair j into element j,
-// and add m0 or t0 through the multiplier as four products by one.
+// and add m0 or t0 through the multiplier as four products by one. Operands
+// are read into staging registers a cycle before their differences are formed.
 module lue_final_rounds
     import lue_pkg::*;
 (
@@ -72,6 +73,8 @@ module lue_final_rounds
     } tag_t;
 
     tag_t issue_tag;
+    tag_t read_tag;
+    tag_t stage_tag;
     tag_t operand_tag;
     tag_t mul_tag [3];
     tag_t acc_tag;
@@ -87,8 +90,8 @@ module lue_final_rounds
     assign issue_tag.last = group_end;
 
     assign acc_tag = mul_tag[2];
-    assign pipe_empty = !operand_tag.valid && !mul_tag[0].valid && !mul_tag[1].valid
-                        && !mul_tag[2].valid;
+    assign pipe_empty = !read_tag.valid && !stage_tag.valid && !operand_tag.valid && !mul_tag[0].valid
+                        && !mul_tag[1].valid && !mul_tag[2].valid;
 
     // sequencer
     always_ff @(posedge clk) begin
@@ -185,61 +188,88 @@ module lue_final_rounds
         end
     end
 
-    // Read ports. A round reads m at the term's x and t at its y, a fold
-    // reads the folded column at y.
-    logic [1:0] read_coeff_m;
-    logic [2:0] element_even;
-    logic [2:0] element_odd;
-    base_t      m_even;
-    base_t      m_odd;
-    base_t      t_even;
-    base_t      t_odd;
+    // Read addresses, one register set for each port (m even, m odd, t even,
+    // t odd), so that the sequencer state does not fan out to every stored
+    // word. A round reads m at the term's x and t at its y, a fold reads the
+    // folded column at y.
+    logic [1:0] read_pair [4];
+    logic [1:0] read_coeff [4];
+    logic       read_b_from_m;
 
-    assign read_coeff_m = folding ? term[1:0] : term[3:2];
-    assign element_even = {pair, 1'b0};
-    assign element_odd = {pair, 1'b1};
+    always_ff @(posedge clk) begin
+        for (int port = 0; port < 4; port++) begin
+            read_pair[port] <= pair;
+            read_coeff[port] <= (port < 2 && !folding) ? term[3:2] : term[1:0];
+        end
+        read_b_from_m <= folding && (group == 2'd0);
+    end
 
-    assign m_even = m_word[element_even][read_coeff_m];
-    assign m_odd = m_word[element_odd][read_coeff_m];
-    assign t_even = t_word[element_even][term[1:0]];
-    assign t_odd = t_word[element_odd][term[1:0]];
+    // read ports
+    base_t m_even;
+    base_t m_odd;
+    base_t t_even;
+    base_t t_odd;
+
+    assign m_even = m_word[{read_pair[0], 1'b0}][read_coeff[0]];
+    assign m_odd = m_word[{read_pair[1], 1'b1}][read_coeff[1]];
+    assign t_even = t_word[{read_pair[2], 1'b0}][read_coeff[2]];
+    assign t_odd = t_word[{read_pair[3], 1'b1}][read_coeff[3]];
+
+    // Staging registers. The a side always takes m, or r in a fold, and the
+    // b side takes m in a fold's group 0 and t otherwise.
+    base_t a_even;
+    base_t a_odd;
+    base_t a_fold;
+    base_t b_even;
+    base_t b_odd;
+    logic  select_a_fold;
+    logic  select_a_difference;
+    logic  select_a_odd;
+    logic  select_b_difference;
+    logic  select_b_odd;
+    logic  double_b;
+
+    always_ff @(posedge clk) begin
+        a_even <= m_even;
+        a_odd <= m_odd;
+        a_fold <= read_tag.init ? 31'd1 : r_word[read_tag.x];
+        b_even <= read_b_from_m ? m_even : t_even;
+        b_odd <= read_b_from_m ? m_odd : t_odd;
+        select_a_fold <= read_tag.folding;
+        select_a_difference <= !read_tag.folding && read_tag.group[1];
+        select_a_odd <= !read_tag.folding && (read_tag.group == 2'd1);
+        select_b_difference <= read_tag.folding ? !read_tag.init : read_tag.group[1];
+        select_b_odd <= !read_tag.folding && (read_tag.group == 2'd1);
+        double_b <= !read_tag.folding;
+    end
 
     // Operands, registered ahead of the multiplier. Group g2 takes
     // 2 x1 - x0 on both sides, a fold takes r times x1 - x0 and then one
     // times x0.
-    base_t m_difference;
-    base_t t_difference;
+    base_t a_difference;
+    base_t b_difference;
     base_t next_a;
     base_t next_b;
     base_t operand_a;
     base_t operand_b;
 
-    assign m_difference = base_sub(issue_tag.folding ? m_odd : base_double(m_odd), m_even);
-    assign t_difference = base_sub(issue_tag.folding ? t_odd : base_double(t_odd), t_even);
+    assign a_difference = base_sub(base_double(a_odd), a_even);
+    assign b_difference = base_sub(double_b ? base_double(b_odd) : b_odd, b_even);
 
     always_comb begin
-        if (issue_tag.folding) begin
-            next_a = issue_tag.init ? 31'd1 : r_word[issue_tag.x];
-            if (issue_tag.group == 2'd0) begin
-                next_b = issue_tag.init ? m_even : m_difference;
-            end else begin
-                next_b = issue_tag.init ? t_even : t_difference;
-            end
-        end else begin
-            case (issue_tag.group)
-                2'd0: begin
-                    next_a = m_even;
-                    next_b = t_even;
-                end
-                2'd1: begin
-                    next_a = m_odd;
-                    next_b = t_odd;
-                end
-                default: begin
-                    next_a = m_difference;
-                    next_b = t_difference;
-                end
-            endcase
+        next_a = a_even;
+        if (select_a_fold) begin
+            next_a = a_fold;
+        end else if (select_a_difference) begin
+            next_a = a_difference;
+        end else if (select_a_odd) begin
+            next_a = a_odd;
+        end
+        next_b = b_even;
+        if (select_b_difference) begin
+            next_b = b_difference;
+        end else if (select_b_odd) begin
+            next_b = b_odd;
         end
     end
 
@@ -250,12 +280,16 @@ module lue_final_rounds
 
     always_ff @(posedge clk) begin
         if (rst || load) begin
+            read_tag <= '0;
+            stage_tag <= '0;
             operand_tag <= '0;
             mul_tag[0] <= '0;
             mul_tag[1] <= '0;
             mul_tag[2] <= '0;
         end else begin
-            operand_tag <= issue_tag;
+            read_tag <= issue_tag;
+            stage_tag <= read_tag;
+            operand_tag <= stage_tag;
             mul_tag[0] <= operand_tag;
             mul_tag[1] <= mul_tag[0];
             mul_tag[2] <= mul_tag[1];
