@@ -164,11 +164,14 @@ module lue_total_inverter
     // has one feedback source, so that its mux stays a 2:1 ahead of the
     // first stage. For that, c0 = N0 n^-1 is formed as (N0 s30) acc29 on
     // the squaring multiplier, beside acc30 = n^-1 and then N1 n^-1 on the
-    // other.
-    logic feed_m0a;
-    logic feed_m0b;
-    logic feed_m1a;
-    logic feed_m1b;
+    // other. Each select has one register for every eight operand bits, so
+    // that none drives all 31 muxes through a buffer.
+    localparam int SELECT_COPIES = 4;
+
+    logic [SELECT_COPIES-1:0] feed_m0a;
+    logic [SELECT_COPIES-1:0] feed_m0b;
+    logic [SELECT_COPIES-1:0] feed_m1a;
+    logic [SELECT_COPIES-1:0] feed_m1b;
     logic post_norm_rs;
     logic post_norm_pq;
     logic post_base_norm;
@@ -181,10 +184,10 @@ module lue_total_inverter
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            feed_m0a <= 1'b0;
-            feed_m0b <= 1'b0;
-            feed_m1a <= 1'b0;
-            feed_m1b <= 1'b0;
+            feed_m0a <= '0;
+            feed_m0b <= '0;
+            feed_m1a <= '0;
+            feed_m1b <= '0;
             post_norm_rs <= 1'b0;
             post_norm_pq <= 1'b0;
             post_base_norm <= 1'b0;
@@ -195,12 +198,14 @@ module lue_total_inverter
             post_word2 <= 1'b0;
             finish <= 1'b0;
         end else begin
-            feed_m0a <= prep_active && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST))
-                                        || (prep_slot == SLOT_CONJUGATE));
-            feed_m0b <= prep_active && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_ACC_LAST))
-                                        || (prep_slot == SLOT_LIFT_A0));
-            feed_m1a <= prep_active && (prep_slot > SLOT_ACC_FIRST) && (prep_slot <= SLOT_LIFT_A0);
-            feed_m1b <= prep_active && (prep_slot >= SLOT_ACC_FIRST) && (prep_slot <= SLOT_ACC_LAST);
+            feed_m0a <= {SELECT_COPIES{prep_active
+                                       && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_SQUARE_LAST))
+                                           || (prep_slot == SLOT_CONJUGATE))}};
+            feed_m0b <= {SELECT_COPIES{prep_active
+                                       && (((prep_slot > SLOT_SQUARE_FIRST) && (prep_slot <= SLOT_ACC_LAST))
+                                           || (prep_slot == SLOT_LIFT_A0))}};
+            feed_m1a <= {SELECT_COPIES{prep_active && (prep_slot > SLOT_ACC_FIRST) && (prep_slot <= SLOT_LIFT_A0)}};
+            feed_m1b <= {SELECT_COPIES{prep_active && (prep_slot >= SLOT_ACC_FIRST) && (prep_slot <= SLOT_ACC_LAST)}};
             post_norm_rs <= prep_active && (prep_slot == SLOT_NORM_A);
             post_norm_pq <= prep_active && (prep_slot == SLOT_NORM_A + 6'd1);
             post_base_norm <= prep_active && (prep_slot == SLOT_NORM_SUM + 6'd1);
@@ -221,10 +226,12 @@ module lue_total_inverter
     base_t y0;
     base_t y1;
 
-    assign mul0_a = feed_m0a ? y0 : op_m0a;
-    assign mul0_b = feed_m0b ? y0 : op_m0b;
-    assign mul1_a = feed_m1a ? y1 : op_m1a;
-    assign mul1_b = feed_m1b ? y0 : op_m1b;
+    for (genvar n = 0; n < 31; n++) begin : g_feed
+        assign mul0_a[n] = feed_m0a[n / 8] ? y0[n] : op_m0a[n];
+        assign mul0_b[n] = feed_m0b[n / 8] ? y0[n] : op_m0b[n];
+        assign mul1_a[n] = feed_m1a[n / 8] ? y1[n] : op_m1a[n];
+        assign mul1_b[n] = feed_m1b[n / 8] ? y0[n] : op_m1b[n];
+    end
 
     lue_m31_mul #(.STAGES(2)) u_mul0 (
         .clk (clk),
