@@ -24,8 +24,8 @@ sdc = ["constraints/lue_top/shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 # In shift every other port has the tester's 4 ns too.
 [[timing.port]]

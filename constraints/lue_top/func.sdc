@@ -44,11 +44,11 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
 
 # Scan ports carry data only in shift, which shift.sdc times at 10 ns. Here
-# the tester is taken as ideal at the core clock, so that the wire from a
-# chain's end in a far lane to the north pins may take the whole period.
-set_input_delay {*}$core -max 0 [get_ports {scan_in*}]
+# the tester takes only 10 ps at the core clock, so that the wire from a
+# chain's end in a far lane to the north pins may take the rest of the period.
+set_input_delay {*}$core -max 10 [get_ports {scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out*}]
+set_output_delay {*}$core -max 10 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
 # The reset pins are asynchronous and each feeds only its own synchronizer.
