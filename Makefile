@@ -206,3 +206,33 @@ image: $(BUILD)/$(LEVEL)_placed.png
 $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< DESIGN_IMAGE=$@ IMAGE_LEFS='$(IMAGE_LEFS)' \
 		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image.log 2>&1
+
+# The test command of CI. Each step fails the run; the flow goes through
+# placement at full size, and negative slack passes only where
+# signoff/pending lists it.
+SIGNOFF ?= signoff
+SOURCE_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: test test-units test-sources test-flow
+
+test: test-units test-sources test-flow
+
+test-units:
+	$(MAKE) -C tests/unit all
+	$(MAKE) -C tests/unit/lane all
+	$(MAKE) -C tests/unit/sumcheck all
+	$(MAKE) -C tests/unit/top all
+	$(MAKE) -C tests/unit/top_arith all
+	python3 -m pytest -q -c tests/model/pytest.ini tests/model
+
+test-sources:
+	$(SIGNOFF) run signoff/lue_lane.toml --only $(SOURCE_CHECKS) -j $(THREADS)
+	$(SIGNOFF) run signoff/lue_top.toml --only $(SOURCE_CHECKS) -j $(THREADS)
+
+test-flow:
+	$(MAKE) place check timing LEVEL=lue_lane REVISION=a
+	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
+	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
+	$(MAKE) place check timing LEVEL=lue_top REVISION=a
+	python3 scripts/slack_gate.py --report build/lue_top-a/timing_place.txt --name lue_top-a
+	$(SIGNOFF) run signoff/lue_top.toml --early build/lue_top-a/lue_top_placed.def -j $(THREADS)
