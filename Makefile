@@ -230,7 +230,7 @@ test-sources:
 	$(SIGNOFF) run signoff/lue_top.toml --only $(SOURCE_CHECKS) -j $(THREADS)
 
 test-flow:
-	$(MAKE) place check timing LEVEL=lue_lane REVISION=a
+	$(MAKE) place cts views check timing LEVEL=lue_lane REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
 	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
 	$(MAKE) place check timing LEVEL=lue_top REVISION=a
