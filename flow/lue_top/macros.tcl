@@ -37,12 +37,10 @@ proc blockage { block dbu x1 y1 x2 y2 soft } {
     }
 }
 
-# Channels between lanes, and the strips beside the outer lanes, take only
-# repeaters and the pins' wiring, so they get soft blockages. The central
-# channels, where the north pins come down and the ring comes up, get hard
-# ones instead, because global placement pulls logic toward those pins; they
-# leave the end caps of the channel rows free, which a hard blockage must not
-# cover.
+# Channels between lanes carry only wiring. A soft blockage let global
+# placement pull logic into them toward the pins, so they get hard ones, which
+# leave the end caps of the channel rows free. The strips beside the outer
+# lanes are too narrow for more than small cells and get soft ones.
 set cap_width [expr { [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth] / double($dbu) }]
 set keep_clear [expr { [lindex $::env(MACRO_ROWS_HALO_X) 0] + $cap_width + 0.054 }]
 foreach row_y [list $north_y $south_y] {
@@ -50,11 +48,7 @@ foreach row_y [list $north_y $south_y] {
         set x1 [expr { $::env(EDGE_X) + $column * $pitch + $lane_width }]
         set x2 [expr { $x1 + $::env(CHANNEL) }]
         set y2 [expr { $row_y + $lane_height }]
-        if { $column == 1 } {
-            blockage $block $dbu [expr { $x1 + $keep_clear }] $row_y [expr { $x2 - $keep_clear }] $y2 0
-        } else {
-            blockage $block $dbu $x1 $row_y $x2 $y2 1
-        }
+        blockage $block $dbu [expr { $x1 + $keep_clear }] $row_y [expr { $x2 - $keep_clear }] $y2 0
     }
     set east_edge [expr { $::env(EDGE_X) + 3 * $pitch + $lane_width }]
     blockage $block $dbu 0 $row_y $::env(EDGE_X) [expr { $row_y + $lane_height }] 1
