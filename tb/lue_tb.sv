@@ -488,6 +488,7 @@ module lue_tb;
 
     random_rows(12, 24, 90, slots);
     send_count(12, slots, 30, 6);
+
     send_table(12, rand_ext());
     send_sumcheck(12);
     wait_idle();
@@ -976,7 +977,11 @@ module lue_tb;
     random_queries(72, 80, queries);
     send_queries(rand_ext(), queries);
     wait_idle();
+
+    // The last beat names one lane eight times, and the sumcheck follows at once
     random_rows(10, 30, 100, slots);
+    for (int slot = 0; slot < 8; slot++)
+      slots[8 * 29 + slot] = 32'h8000_0000 | (8 * (4 * 17 + 2 * (slot % 2)) + 5);
     send_count(10, slots);
     ingress.push_command(scramble_ignored(sumcheck_command(10)));
     wait_idle();
