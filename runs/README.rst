@@ -19,10 +19,14 @@ lane-b-01   placement     +10.2       0           +3.6      not run          not
 lane-a-04   placement     +18.6       0           +11.0     not run          not run  18,086
 lane-a-04   clock tree    +15.1       0           +21.7     not run          not run  17,977
 lane-a-04   global route  +10.7       0           met       210 edges        not run  18,250
+lane-b-02   placement     +20.5       0           -5.9      not run          not run  18,086
+lane-b-02   clock tree    +16.4       0           +18.5     not run          not run  18,106
 top-a-01    placement     -281.2      -80.78      +27.4     not run          not run  264,674
 top-a-02    placement     -12.6       -0.039      +24.4     not run          not run  264,889
 top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not run  264,498
 top-a-02    global route  -203.9      -63.2       met       18,848 edges     not run  265,944
+top-a-03    placement     +25.0       0           +30.0     not run          not run  265,028
+top-a-03    clock tree    -10.5       -0.116      +22.9     not run          not run  264,473
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
@@ -35,6 +39,6 @@ The records that decided something:
 * ``lane-a.rst``: the lane's floorplan from its synthesized area, and setup
   repair at placement (lane-a-01 to lane-a-03, lane-b-01);
 * ``lane-cts.rst``: the lane's clock tree and global route, and why its views
-  are now taken after the tree (lane-a-04);
-* ``top-a.rst``: the top on the derived outline, the paths that miss, and its
-  global route (top-a-01, top-a-02).
+  are now taken after the tree (lane-a-04, lane-b-02);
+* ``top-a.rst``: the top on the derived outline, the paths that miss, its
+  global route, and hard blockages in the channels (top-a-01 to top-a-03).

@@ -56,6 +56,15 @@ clock tree     +15.1       +21.7       57,822
 global route   +10.7       met         59,439
 =============  ==========  ==========  =======
 
+Revision B
+----------
+
+Run lane-b-02 took the same RTL through ``make lane REVISION=b``. The floorplan
+check passed at 63.1%, placement met with 20.5 ps and the clock tree with
+16.4 ps, with 230.0 to 242.0 ps of latency and 12.0 ps of skew. Hold at
+placement reads -5.9 ps under ideal clocks, and +18.5 ps once the tree is
+built.
+
 Not checked
 -----------
 

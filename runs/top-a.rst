@@ -117,6 +117,36 @@ the crowded middle of the spine. Either the collect registers must be held
 next to their lane's pins (a region for each), or the spine needs more
 height, which the floorplan derivation would then take from the side band.
 
+Channels
+--------
+
+The soft blockages kept cells out of the channels only as long as nothing
+pulled them there. In top-a-02 the check, which now holds the channels to
+repeaters and taps, found 161 other cells in them, most in the south row's
+central channel below the ring pins:
+
+::
+
+    FAIL  channels hold only repeaters and taps (161 other cells, such as _068362_)
+
+Hard blockages in the central channels alone left 22 cells in the outer ones,
+so every channel between lanes now has a hard blockage, kept clear of the
+rows' end caps. Run top-a-03 (RTL of 20:37, after commit 7a1ff32, 55,554
+cells and 15,599 registers) then passes the check, and placement meets with
+25.0 ps:
+
+=============  ==========  ==========  ==========  =======
+Stage          WNS (ps)    TNS (ns)    Hold (ps)   SLVT
+=============  ==========  ==========  ==========  =======
+placement      +25.0       0           +30.0       12.4%
+clock tree     -10.5       -0.116      +22.9       11.3%
+=============  ==========  ==========  ==========  =======
+
+After the tree the worst endpoints are ``u_ingress.in_ready`` and
+``u_ingress.ready_q`` (-10.5 ps), whose clocks arrive 234 ps apart from the
+lanes' because the tree builder balances the lanes' clock pins, which lead
+their own 230 ps trees, against the top's registers.
+
 Not checked
 -----------
 
