@@ -143,9 +143,11 @@ clock tree     -10.5       -0.116      +22.9       11.3%
 =============  ==========  ==========  ==========  =======
 
 After the tree the worst endpoints are ``u_ingress.in_ready`` and
-``u_ingress.ready_q`` (-10.5 ps), whose clocks arrive 234 ps apart from the
-lanes' because the tree builder balances the lanes' clock pins, which lead
-their own 230 ps trees, against the top's registers.
+``u_ingress.ready_q`` (-10.5 ps). The path starts at ``in_data[10]``, whose
+budget of 405 ps counts from the mean clock arrival (542.8 ps), and passes
+eleven gates of the ingress decode. The register's own clock arrives at
+479.0 ps, 64 ps ahead of the mean, so a later leaf for the ingress registers
+closes it.
 
 Not checked
 -----------
