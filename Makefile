@@ -154,7 +154,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 # taken after the clock tree, so that the clock pin shows its root buffer and
 # the arcs the tree's latency.
 VIEW_CORNERS = slow typical fast
+ifeq ($(LEVEL),lue_lane)
 views: $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lue_lane_$(corner).lib) $(LANE_VIEWS)/lue_lane.lef
+else
+views:
+	$(error only the lane is hardened; make views LEVEL=lue_lane)
+endif
 
 $(LANE_VIEWS)/views.sdc: $(SDC)
 	@mkdir -p $(@D)
