@@ -24,6 +24,7 @@ module lue_ring_driver
   } packet_t;
 
   bit background = 0;
+  bit background_scratch_writes = 1;
   int background_percent = 50;
   bit request = 0;
   packet_t request_packet;
@@ -60,6 +61,7 @@ module lue_ring_driver
       default: packet.address = rand_range(6, 255);
     endcase
     if (pick <= 2) packet.address = rand32();
+    if (pick == 4 && !background_scratch_writes) packet.write = 0;
     return packet;
   endfunction
 

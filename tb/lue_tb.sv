@@ -841,7 +841,8 @@ module lue_tb;
     send_table(9, rand_ext());
     cycles(700);
 
-    // A read under way when the ring reset falls
+    // A read under way when the ring reset falls; SCRATCH keeps no random writes until it is read
+    ring.background_scratch_writes = 0;
     fork
       ring.read(REG_SCRATCH, value);
       begin
@@ -857,6 +858,7 @@ module lue_tb;
     ring.read(REG_SCRATCH, value);
     if (value !== 0) fail($sformatf("SCRATCH after the ring reset reads %08h", value));
     ring.background = 1;
+    ring.background_scratch_writes = 1;
     ring_expect(REG_ID, ID_VALUE, "ID after the ring reset");
     send_sumcheck(9);
     wait_idle();
