@@ -215,32 +215,39 @@ module lue_final_rounds
     assign t_even = t_word[{read_pair[2], 1'b0}][read_coeff[2]];
     assign t_odd = t_word[{read_pair[3], 1'b1}][read_coeff[3]];
 
-    // Staging registers. The a side always takes m, or r in a fold, and the
-    // b side takes m in a fold's group 0 and t otherwise.
+    // Staging registers. The a side takes m, or r in a fold, and the b side
+    // takes m in a fold's group 0 and t otherwise. Each side also stages the
+    // operand it takes when no difference is needed, and the b side stages
+    // its minuend, doubled for a round, so that the operand cycle holds only
+    // the subtraction and a 2:1 select.
+    base_t b_even_read;
+    base_t b_odd_read;
     base_t a_even;
     base_t a_odd;
-    base_t a_fold;
+    base_t a_direct;
     base_t b_even;
-    base_t b_odd;
-    logic  select_a_fold;
+    base_t b_minuend;
+    base_t b_direct;
     logic  select_a_difference;
-    logic  select_a_odd;
     logic  select_b_difference;
-    logic  select_b_odd;
-    logic  double_b;
+
+    assign b_even_read = read_b_from_m ? m_even : t_even;
+    assign b_odd_read = read_b_from_m ? m_odd : t_odd;
 
     always_ff @(posedge clk) begin
         a_even <= m_even;
         a_odd <= m_odd;
-        a_fold <= read_tag.init ? 31'd1 : r_word[read_tag.x];
-        b_even <= read_b_from_m ? m_even : t_even;
-        b_odd <= read_b_from_m ? m_odd : t_odd;
-        select_a_fold <= read_tag.folding;
+        if (read_tag.folding) begin
+            a_direct <= read_tag.init ? 31'd1 : r_word[read_tag.x];
+            b_minuend <= b_odd_read;
+        end else begin
+            a_direct <= (read_tag.group == 2'd1) ? m_odd : m_even;
+            b_minuend <= base_double(b_odd_read);
+        end
+        b_even <= b_even_read;
+        b_direct <= (!read_tag.folding && (read_tag.group == 2'd1)) ? b_odd_read : b_even_read;
         select_a_difference <= !read_tag.folding && read_tag.group[1];
-        select_a_odd <= !read_tag.folding && (read_tag.group == 2'd1);
         select_b_difference <= read_tag.folding ? !read_tag.init : read_tag.group[1];
-        select_b_odd <= !read_tag.folding && (read_tag.group == 2'd1);
-        double_b <= !read_tag.folding;
     end
 
     // Operands, registered ahead of the multiplier. Group g2 takes
@@ -254,24 +261,9 @@ module lue_final_rounds
     base_t operand_b;
 
     assign a_difference = base_sub(base_double(a_odd), a_even);
-    assign b_difference = base_sub(double_b ? base_double(b_odd) : b_odd, b_even);
-
-    always_comb begin
-        next_a = a_even;
-        if (select_a_fold) begin
-            next_a = a_fold;
-        end else if (select_a_difference) begin
-            next_a = a_difference;
-        end else if (select_a_odd) begin
-            next_a = a_odd;
-        end
-        next_b = b_even;
-        if (select_b_difference) begin
-            next_b = b_difference;
-        end else if (select_b_odd) begin
-            next_b = b_odd;
-        end
-    end
+    assign b_difference = base_sub(b_minuend, b_even);
+    assign next_a = select_a_difference ? a_difference : a_direct;
+    assign next_b = select_b_difference ? b_difference : b_direct;
 
     always_ff @(posedge clk) begin
         operand_a <= next_a;
