@@ -77,7 +77,6 @@ module lue_core_monitor
   ext_t sc_g0 = 0;
   ext_t sc_g1 = 0;
   ext_t sc_g2 = 0;
-  longint sc_last_event = 0;
 
   longint ready_low_until = 0;
   longint ready_high_from = 0;
@@ -186,7 +185,6 @@ module lue_core_monitor
     sc_round = 1;
     sumcheck_round_values();
     sc_step = 0;
-    sc_last_event = cycle;
   endfunction
 
   function automatic void sumcheck_round_values();
@@ -340,7 +338,6 @@ module lue_core_monitor
       record.late_reported = 0;
       for (int value = 0; value < 64; value++) begin
         record.inverse[value] = ext_inv(ext_sub(alpha, ext_from_base(batch_value[value])));
-        record.counted[value] = batch_counted[value];
         if (op_code == CMD_INVERT_QUERIES && batch_counted[value])
           query_sum = ext_add(query_sum, record.inverse[value]);
       end
@@ -501,8 +498,7 @@ module lue_core_monitor
           fail($sformatf("cycle %0d: sumcheck beat outside SUMCHECK: %s", cycle, text));
           return;
         end
-        sc_last_event = cycle;
-        if (out_kind == KIND_ROUND_A && sc_step == 0) begin
+            if (out_kind == KIND_ROUND_A && sc_step == 0) begin
           if (out_tag != sc_round)
             fail($sformatf("cycle %0d: ROUND_A tag %0d, expected round %0d", cycle, out_tag, sc_round));
           if (out_data[127:0] != sc_g0 || out_data[255:128] != sc_g1)
@@ -540,8 +536,7 @@ module lue_core_monitor
     if (state == SUMCHECKING && sc_step == 2) begin
       sumcheck_fold(value);
       sc_round++;
-      sc_last_event = cycle;
-      if (sc_round > op_k) sc_step = 3;
+        if (sc_round > op_k) sc_step = 3;
       else begin
         sumcheck_round_values();
         sc_step = 0;

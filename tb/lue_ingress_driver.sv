@@ -18,7 +18,6 @@ module lue_ingress_driver
   int wait_left = 0;
   longint cycle = 0;
   longint first_taken = 0;
-  longint last_taken = 0;
   int taken = 0;
 
   initial begin
@@ -67,7 +66,6 @@ module lue_ingress_driver
     cycle++;
     if (offering && in_ready === 1'b1) begin
       if (pending[0].first) first_taken = cycle;
-      last_taken = cycle;
       taken++;
       void'(pending.pop_front());
       offering = 0;

@@ -763,7 +763,6 @@ module lue_tb;
 
   task automatic test_core_reset();
     bit [31:0] slots[$];
-    bit [31:0] value;
     watchdog_cycles = 16000;
     ring.background_percent = 60;
     ring.background = 1;
@@ -875,7 +874,7 @@ module lue_tb;
   endtask
 
   // Resets swept across the crossings' handshakes
-  task automatic sanity_after_reset(string what, bit ring_was_reset, int index);
+  task automatic sanity_after_reset(string what, bit ring_was_reset);
     bit [31:0] slots[$];
     wait_ready();
     if (ring_was_reset) ring_expect(REG_SCRATCH, 0, {what, " SCRATCH"});
@@ -888,23 +887,22 @@ module lue_tb;
   endtask
 
   task automatic test_reset_sweep();
-    bit [31:0] value;
     watchdog_cycles = 60000;
     ring.background = 0;
     wait_ready();
 
     // Both resets at their minimum lengths, alone and together
     core_reset(16);
-    sanity_after_reset("minimum core reset", 0, 0);
+    sanity_after_reset("minimum core reset", 0);
     ring_reset(4);
     ring_cycles(4);
-    sanity_after_reset("minimum ring reset", 1, 0);
+    sanity_after_reset("minimum ring reset", 1);
     fork
       core_reset(16, 0.5);
       ring_reset(4);
     join
     ring_cycles(4);
-    sanity_after_reset("both resets", 1, 0);
+    sanity_after_reset("both resets", 1);
 
     // Core reset at each step of an ERRORS clear on its way to the core
     for (int step = 0; step < 12; step++) begin
@@ -914,7 +912,7 @@ module lue_tb;
       ring.write(REG_ERRORS, 1 << ERR_BAD_BEAT);
       #(step * 7 * period_ns);
       core_reset(16, 0.05 + 0.09 * (step % 10));
-      sanity_after_reset($sformatf("core reset %0d in a clear", step), 0, step);
+      sanity_after_reset($sformatf("core reset %0d in a clear", step), 0);
       expect_errors(0, $sformatf("core reset %0d in a clear", step));
     end
 
@@ -927,7 +925,7 @@ module lue_tb;
       ring_cycles(step);
       ring_reset(4);
       ring_cycles(4);
-      sanity_after_reset($sformatf("ring reset %0d in a clear", step), 1, step);
+      sanity_after_reset($sformatf("ring reset %0d in a clear", step), 1);
       ring.write(REG_ERRORS, '1);
       ring_cycles(CLEAR_VISIBLE_RING_CYCLES);
       ring_expect(REG_ERRORS, 0, $sformatf("ring reset %0d in a clear, cleared again", step));
@@ -939,7 +937,7 @@ module lue_tb;
       if (step % 2 == 0) ring_reset(4);
       else core_reset(16, 0.05 + 0.09 * (step % 10));
       ring_cycles(4);
-      sanity_after_reset($sformatf("reset %0d in a snapshot", step), step % 2 == 0, step);
+      sanity_after_reset($sformatf("reset %0d in a snapshot", step), step % 2 == 0);
       if (step % 2 == 0) expect_errors(1 << ERR_BAD_BEAT, $sformatf("ring reset %0d in a snapshot", step));
       else expect_errors(0, $sformatf("core reset %0d in a snapshot", step));
       ring.write(REG_ERRORS, '1);
@@ -1075,7 +1073,6 @@ module lue_tb;
     int lines;
     bit [31:0] expected_errors;
     bit have_errors;
-    bit [31:0] value;
     watchdog_cycles = 40000;
     ring.background = 1;
     file = $fopen(path, "r");

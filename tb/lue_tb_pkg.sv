@@ -266,7 +266,6 @@ package lue_tb_pkg;
     bit [3:0] kind;
     longint first_beat_cycle;
     ext_t inverse[64];
-    bit counted[64];
     int next_value;
     longint last_cycle;
     bit done;
@@ -367,11 +366,20 @@ package lue_tb_pkg;
     bit [31:0] lowest;
     bit [31:0] highest;
     bit [31:0] unused;
+    string register_name;
     window = (COPY_AGE_RING_CYCLES + COPY_MARGIN_RING_CYCLES) * ring_period_ns;
     copy_reads_checked++;
     if (read.value == 0 && read.when - ring_reset_release < window) return;
     seen = "";
     good = 0;
+    register_name = $sformatf("%02h", read.address);
+    case (read.address)
+      REG_STATUS: register_name = status_copy.name;
+      REG_ERRORS: register_name = errors_copy.name;
+      REG_QUERIES: register_name = queries_copy.name;
+      REG_BATCHES: register_name = "BATCHES";
+      default: ;
+    endcase
     case (read.address)
       REG_STATUS: good = status_copy.holds(read.when + COPY_AHEAD_NS, window + COPY_AHEAD_NS, read.value, seen);
       REG_ERRORS: good = errors_copy.holds(read.when + COPY_AHEAD_NS, window + COPY_AHEAD_NS, read.value, seen);
@@ -389,7 +397,7 @@ package lue_tb_pkg;
       default: good = 0;
     endcase
     if (!good)
-      fail($sformatf("ring read of register %02h at %0t returned %08h, expected one of%s", read.address,
+      fail($sformatf("ring read of %s at %0t returned %08h, expected one of%s", register_name,
                      read.when, read.value, seen));
   endfunction
 
