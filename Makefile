@@ -180,7 +180,8 @@ check: $(BUILD)/$(LEVEL)_placed.def
 	python3 scripts/check_floorplan.py --level $(LEVEL) --revision $(REVISION) --def $< \
 		--floorplan $(BUILD)/$(LEVEL)_floorplan.def --lef $(CHECK_LEFS) \
 		--max-layer $(MAX_ROUTING_LAYER) --power-pins $(POWER_PIN_LAYER) \
-		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }")
+		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }") \
+		$(if $(filter lue_top-b,$(LEVEL)-$(REVISION)),--floorplan-a $(ROOT)/build/lue_top-a/lue_top_floorplan.def)
 
 # supply nets of the placed layout
 grid: $(RESULTS)/3_place.odb

@@ -27,12 +27,17 @@ top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not
 top-a-02    global route  -203.9      -63.2       met       18,848 edges     not run  265,944
 top-a-03    placement     +25.0       0           +30.0     not run          not run  265,028
 top-a-03    clock tree    -10.5       -0.116      +22.9     not run          not run  264,473
+top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
 those of the flow's own report, which times both corners, and hold is met
 after the flow's hold repair. Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
+
+Run top-b-01 placed revision B (704.496 x 396.90 um, RTL of 20:41) on the
+lanes of lane-b-02. Its floorplan check passes, including the pins' offsets
+from the north-west corner, which equal those of top-a-03 to the nanometre.
 
 The records that decided something:
 

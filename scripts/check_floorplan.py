@@ -441,6 +441,27 @@ def check_channel_cells(layout, report, rows):
                  % (len(logic), ", such as " + logic[0] if logic else ""))
 
 
+def check_against_a(layout, report, path):
+    """Revision B keeps the west, east and north pins at A's offsets from the
+    north-west corner, and the ring pins in A's order on its own south edge."""
+    base = Layout(path)
+    moved = []
+    for name, pin in base.pins.items():
+        side = pin_side(base, pin["location"])
+        if name not in layout.pins:
+            moved.append(name)
+            continue
+        x, y = layout.pins[name]["location"]
+        if side == "south":
+            if abs(y - layout.die[1]) > 0.5 or abs(x - pin["location"][0]) > 0.001:
+                moved.append(name)
+        elif abs(x - pin["location"][0]) > 0.001 or \
+                abs((layout.die[3] - y) - (base.die[3] - pin["location"][1])) > 0.001:
+            moved.append(name)
+    report.check(not moved, "pins at revision A's offsets (%d moved%s)"
+                 % (len(moved), ", such as " + moved[0] if moved else ""))
+
+
 def check_settings(report, args, level):
     layers = LANE_LAYERS if level == "lue_lane" else TOP_LAYERS
     report.check(args.max_layer == layers["signal"], "routing layers M2 to %s (wanted %s)" % (args.max_layer, layers["signal"]))
@@ -457,6 +478,7 @@ def main():
     parser.add_argument("--max-layer", required=True, help="MAX_ROUTING_LAYER of the flow")
     parser.add_argument("--power-pins", required=True, help="layer of the grid's pins")
     parser.add_argument("--height-a", type=float, help="outline height of revision A, for B")
+    parser.add_argument("--floorplan-a", help="revision A's floorplan, which B's pins must follow")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -469,6 +491,8 @@ def main():
         check_keep_outs(layout, report, sizes, 1.0)
     else:
         check_top(floorplan, report, args, sizes)
+        if args.floorplan_a:
+            check_against_a(floorplan, report, args.floorplan_a)
         check_channel_cells(layout, report, lane_rows(layout, sizes))
     check_scan(layout, report, args.level)
     check_scan_enable(layout, report)
