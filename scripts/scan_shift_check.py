@@ -391,6 +391,98 @@ class Level:
                     raise CheckError("chain %d of %s: %s has no scan_out[%d] net" % (number, self.module.name, name, inner))
 
 
+def scan_cone(level, clock_ports):
+    """The level's cells in the fan-in of the scan path: SI, SE and clock pins,
+    the scan outputs and the blocks' scan pins. Functional data cones are
+    left out, since a flop takes SI while SE is high."""
+    module, connections = level.module, level.connections
+    keep = set()
+    frontier = [connections.find(bit) for bit in module.bits("scan_out")]
+    for index, (cell, _, _) in enumerate(module.instances):
+        if SCAN_FLOP.match(cell):
+            frontier += [connections.net(index, pin) for pin in ("SI", "SE", "CLK")]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for index, _ in connections.drivers.get(net, []):
+            if index in keep:
+                continue
+            keep.add(index)
+            cell, _, pins = module.instances[index]
+            if SCAN_FLOP.match(cell):
+                inputs = ["SI", "SE", "CLK"]
+            elif CLOCK_GATE.match(cell):
+                inputs = ["CLK", "SE"]
+            elif cell in level.blocks:
+                inputs = [pin for pin in pins if pin in ("scan_in", "scan_en") or pin in clock_ports]
+            else:
+                inputs = [pin for pin in pins if not connections.is_output(cell, pin)]
+            for pin in inputs:
+                frontier += [connections.find(bit) for bit in pins.get(pin, [])]
+    return keep
+
+
+def write_cone(level, clock_ports, path):
+    """A netlist of the scan cone alone, with every net renamed."""
+    module, connections = level.module, level.connections
+    keep = scan_cone(level, clock_ports)
+    names = {}
+    for port in module.ports:
+        for bit in module.bits(port):
+            names.setdefault(connections.find(bit), bit)
+
+    def net_name(bit):
+        if bit.startswith("1'b"):
+            return bit
+        net = connections.find(bit)
+        if net.startswith("1'b"):
+            return net
+        if net not in names:
+            names[net] = "scan_net_%d" % len(names)
+        return names[net]
+
+    lines = ["module %s (%s);" % (module.name, ", ".join(module.ports))]
+    for port in module.ports:
+        bounds = module.ranges.get(port)
+        width = " [%d:%d]" % bounds if bounds else ""
+        lines.append("  %s%s %s;" % (module.directions[port], width, port))
+    body = []
+    for index in sorted(keep):
+        cell, name, pins = module.instances[index]
+        wanted = pins
+        if cell in level.blocks:
+            wanted = {pin: bits for pin, bits in pins.items()
+                      if pin in ("scan_in", "scan_out", "scan_en") or pin in clock_ports}
+        elif SCAN_FLOP.match(cell):
+            wanted = {pin: bits for pin, bits in pins.items() if pin != "D"}
+        elif CLOCK_GATE.match(cell):
+            wanted = {pin: bits for pin, bits in pins.items() if pin != "ENA"}
+        connections_text = []
+        for pin, bits in wanted.items():
+            if not bits:
+                continue
+            expression = [net_name(bit) for bit in bits]
+            text = expression[0] if len(expression) == 1 else "{%s}" % ", ".join(expression)
+            connections_text.append(".%s(%s)" % (pin, text))
+        body.append("  %s \\%s  (%s);" % (cell, name, ", ".join(connections_text)))
+    for port in module.ports:
+        for bit in module.bits(port):
+            net = connections.find(bit)
+            if names.get(net) != bit:
+                if module.directions[port] == "output":
+                    body.append("  assign %s = %s;" % (bit, net_name(bit)))
+                else:
+                    body.append("  assign %s = %s;" % (net_name(bit), bit))
+    port_bits = {bit for port in module.ports for bit in module.bits(port)}
+    wires = sorted(name for name in names.values() if name not in port_bits)
+    lines += ["  wire %s;" % wire for wire in wires] + body + ["endmodule", ""]
+    pathlib.Path(path).write_text("\n".join(lines))
+    return len(keep), len(module.instances)
+
+
 def balance(chains):
     """Groups of chains on one clock and through the same kind of block."""
     groups = defaultdict(list)
@@ -535,6 +627,7 @@ def main():
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     parser.add_argument("--trace-only", action="store_true", help="find the chains, simulate nothing")
+    parser.add_argument("--cone", action="store_true", help="simulate only the cells of the scan path")
     args = parser.parse_args()
 
     try:
@@ -583,7 +676,21 @@ def main():
             for path in args.model + args.block + [args.netlist]:
                 if not pathlib.Path(path).is_file():
                     raise CheckError("missing file %s" % path)
-            command = shlex.split(args.simulator) + args.model + args.block + [args.netlist, str(bench)]
+            netlists = args.block + [args.netlist]
+            if args.cone:
+                clock_ports = {clock["port"] for clock in design.get("clocks", [])}
+                netlists = []
+                for name, block in blocks.items():
+                    block_clocks = {clock for chain in block.chains.values() for clock in chain["clocks"]}
+                    netlists.append(str(out / ("cone_%s.v" % name)))
+                    kept, total = write_cone(block, block_clocks, netlists[-1])
+                    print("scan cone of %s: %d of %d cells" % (name, kept, total))
+                netlists.append(str(out / ("cone_%s.v" % args.top)))
+                kept, total = write_cone(level, clock_ports | set(
+                    clock for block in blocks.values() for chain in block.chains.values() for clock in chain["clocks"]),
+                    netlists[-1])
+                print("scan cone of %s: %d of %d cells" % (args.top, kept, total))
+            command = shlex.split(args.simulator) + args.model + netlists + [str(bench)]
             log = out / "simulation.log"
             print("simulating %d cycles, log in %s" % (cycles, log))
             with log.open("w") as handle:
@@ -594,10 +701,11 @@ def main():
             if run.returncode != 0:
                 raise CheckError("the simulator ended with exit %d, see %s" % (run.returncode, log))
             for number, (length, first, errors) in sorted(read_results(results, chains).items()):
-                print("shift chain %2d: first known bit after %d cycles, %d mismatches" % (number, first, errors))
+                arrival = "after %d cycles" % first if first >= 0 else "never"
+                print("shift chain %2d: first known bit %s, %d mismatches" % (number, arrival, errors))
                 if first != length or errors:
-                    problems.append("chain %d: pattern out after %d cycles, expected %d, %d mismatches"
-                                    % (number, first, length, errors))
+                    problems.append("chain %d: pattern out %s, expected after %d cycles, %d mismatches"
+                                    % (number, arrival, length, errors))
 
         for problem in problems:
             print("FAIL: " + problem)

@@ -24,6 +24,10 @@ DESIGN := $(ROOT)/designs/$(LEVEL).json
 
 CHECK_TIMEOUT ?= 3600
 
+# The shift runs on the scan path alone (SI, SE and clock cones). SCAN_CONE=
+# runs the whole netlist instead, which takes an hour at the top.
+SCAN_CONE ?= --cone
+
 # simulation models: the kit's cells without timing, our clock gate, the macros
 CELLS := $(ROOT)/build/gate/cells/asap7_cells.v
 MODELS := $(CELLS) $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv $(wildcard $(ROOT)/rtl/models/*.sv)
@@ -70,7 +74,7 @@ $(CELLS): $(ROOT)/tests/gate/cell_models.py
 # scan shift through every chain
 scan: $(LAYOUT_NETLIST) $(BLOCKS) $(CELLS)
 	python3 $(ROOT)/scripts/scan_shift_check.py --netlist $(LAYOUT_NETLIST) --top $(LEVEL) --design $(DESIGN) \
-		$(addprefix --block ,$(BLOCKS)) $(MODEL_ARGS) --out $(OUT)/scan --timeout $(CHECK_TIMEOUT) \
+		$(addprefix --block ,$(BLOCKS)) $(MODEL_ARGS) --out $(OUT)/scan --timeout $(CHECK_TIMEOUT) $(SCAN_CONE) \
 		--simulator '$(call SIM_RUN,scan_shift_tb,)'
 
 # control outputs known after reset, from an unknown start
@@ -112,14 +116,14 @@ fault-scan-cut:
 	@mkdir -p $(FAULTS)
 	$(MUTATE) --cut-link 1000 -o $(FAULTS)/cut_link.v
 	@$(call expect_failure,python3 $(ROOT)/scripts/scan_shift_check.py --netlist $(FAULTS)/cut_link.v \
-		--top lue_lane --design $(ROOT)/designs/lue_lane.json $(MODEL_ARGS) --out $(FAULTS)/cut_link \
+		--top lue_lane --design $(ROOT)/designs/lue_lane.json $(MODEL_ARGS) --out $(FAULTS)/cut_link $(SCAN_CONE) \
 		--simulator '$(call SIM_RUN,scan_shift_tb,)',$(FAULTS)/cut_link.log,is cut after)
 
 fault-scan-enable:
 	@mkdir -p $(FAULTS)
 	$(MUTATE) --hold-se 1000 -o $(FAULTS)/scan_enable.v
 	@$(call expect_failure,python3 $(ROOT)/scripts/scan_shift_check.py --netlist $(FAULTS)/scan_enable.v \
-		--top lue_lane --design $(ROOT)/designs/lue_lane.json $(MODEL_ARGS) --out $(FAULTS)/scan_enable \
+		--top lue_lane --design $(ROOT)/designs/lue_lane.json $(MODEL_ARGS) --out $(FAULTS)/scan_enable $(SCAN_CONE) \
 		--simulator '$(call SIM_RUN,scan_shift_tb,)',$(FAULTS)/scan_enable.log,mismatches)
 
 fault-xcheck:
