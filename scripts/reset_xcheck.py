@@ -98,17 +98,19 @@ def harness(module, design, resets, watches, window, settings, results):
         done.append("%s_done" % clock)
         body = []
         for port in ports:
-            watch_declarations.append("    int %s_unknown = 0;\n    int %s_first = -1;\n    bit %s_start;"
-                                      % (port, port, port))
+            watch_declarations.append("    int %s_unknown = 0;\n    int %s_first = -1;\n    int %s_high = -1;\n    bit %s_start;"
+                                      % (port, port, port, port))
             start.append("        %s_start = $isunknown(dut.%s);" % (port, port))
             body.append(
                 "            if ($isunknown(dut.%s)) begin\n"
                 "                %s_unknown++;\n"
                 "                if (%s_first < 0) %s_first = cycle;\n"
-                "            end" % (port, port, port, port))
+                "            end\n"
+                "            if (%s_high < 0 && (|dut.%s) === 1'b1) %s_high = cycle;"
+                % (port, port, port, port, port, port, port))
             report.append(
-                "        $fdisplay(results, \"watch %s clock %s cycles %d unknown %%0d first %%0d\", %s_unknown, %s_first);"
-                % (port, clock, window, port, port))
+                "        $fdisplay(results, \"watch %s clock %s cycles %d unknown %%0d first %%0d high %%0d\", "
+                "%s_unknown, %s_first, %s_high);" % (port, clock, window, port, port, port))
             report.append("        $fdisplay(results, \"start %s unknown %%0d\", %s_start);" % (port, port))
         watch_processes.append(
             "    initial begin\n"
@@ -148,10 +150,10 @@ def read_results(path, watches):
         raise CheckError("the simulation wrote no results (%s)" % path)
     seen, start = {}, {}
     for line in path.read_text().splitlines():
-        match = re.fullmatch(r"watch (\w+) clock (\w+) cycles (\d+) unknown (\d+) first (-?\d+)", line)
+        match = re.fullmatch(r"watch (\w+) clock (\w+) cycles (\d+) unknown (\d+) first (-?\d+) high (-?\d+)", line)
         begin = re.fullmatch(r"start (\w+) unknown ([01])", line)
         if match:
-            seen[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), int(match.group(5)))
+            seen[match.group(1)] = (match.group(2),) + tuple(int(group) for group in match.groups()[2:])
         elif begin:
             start[begin.group(1)] = begin.group(2) == "1"
         else:
@@ -218,10 +220,11 @@ def main():
         seen, start = read_results(results, watches)
         if not any(start.values()):
             problems.append("no watched output was unknown at the start, so the run did not start unknown")
-        for port, (clock, cycles, unknown, first) in sorted(seen.items()):
-            print("%-16s on %-9s %s at the start, unknown in %d of %d cycles%s" % (
+        for port, (clock, cycles, unknown, first, high) in sorted(seen.items()):
+            print("%-16s on %-9s %s at the start, unknown in %d of %d cycles%s, %s" % (
                 port, clock, "unknown" if start[port] else "known", unknown, cycles,
-                ", first %d cycles after reset release" % (SETTLE + first) if unknown else ""))
+                ", first %d cycles after reset release" % (SETTLE + first) if unknown else "",
+                "first high %d cycles after reset release" % (SETTLE + high) if high >= 0 else "low throughout"))
             if unknown:
                 problems.append("%s is unknown %d cycles after reset release" % (port, SETTLE + first))
         for problem in problems:
