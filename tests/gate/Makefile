@@ -55,8 +55,8 @@ netlist: $(LAYOUT_NETLIST)
 
 # A stage saved before the level's last synthesis belongs to an older netlist.
 define layout_netlist
-$(ROOT)/build/gate/$(1)-$(REVISION)/$(2).v: $(call flow_results,$(1))/$(2).odb
-	@test ! $(ROOT)/build/$(1)-$(REVISION)/synth/$(1).v -nt $$< \
+$(ROOT)/build/gate/$(1)-$(REVISION)/$(2).v: $(call flow_results,$(1))/$(2).odb $(ROOT)/build/$(1)-$(REVISION)/synth/$(1).v
+	@test ! $$(word 2,$$^) -nt $$< \
 		|| { echo "FAIL: $(2) of $(1) is older than its synthesized netlist, run the flow or pick another STAGE"; exit 1; }
 	@mkdir -p $$(@D)
 	DESIGN_DB=$$< DESIGN_NETLIST=$$@ $$(PNR) $(ROOT)/tests/gate/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1 \
