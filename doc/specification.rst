@@ -233,6 +233,15 @@ test enable is ``scan_en``, and the wrapper also enables the clock while the
 domain's reset is asserted, so that every gated register sees the synchronous
 reset.
 
+Cells and threshold voltages
+----------------------------
+
+Flip-flops, clock gates and clock buffers are LVT. Logic may use LVT, RVT and
+SLVT cells, with SLVT at most 28% of the standard cells of each level and of
+the whole block (eight lanes and the top), taps and fill left out. Scan
+flip-flops are the kit's SDFH cells, which have only an inverted output, so a
+chain inverts its data at every stage.
+
 Memories
 --------
 
