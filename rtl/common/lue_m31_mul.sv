@@ -13,12 +13,12 @@ module lue_m31_mul #(
     output logic [30:0] y
 );
 
-    // The cuts after levels 5 and 8 of 31 rows, or after level 3 of 16 rows,
+    // The cuts after levels 4 and 8 of 31 rows, or after level 3 of 16 rows,
     // balance the stages against the final add.
     localparam bit BOOTH = (STAGES == 2);
     localparam int ROWS = BOOTH ? 16 : 31;
     localparam int LEVELS = BOOTH ? 6 : 8;
-    localparam int FIRST_CUT = (STAGES >= 3) ? 5 : 3;
+    localparam int FIRST_CUT = (STAGES >= 3) ? 4 : 3;
     localparam int SECOND_CUT = (STAGES >= 3) ? LEVELS : 0;
 
     // rows left after each level of 3:2 compression
