@@ -27,6 +27,12 @@ top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not
 top-a-02    global route  -203.9      -63.2       met       18,848 edges     not run  265,944
 top-a-03    placement     +25.0       0           +30.0     not run          not run  265,028
 top-a-03    clock tree    -10.5       -0.116      +22.9     not run          not run  264,473
+top-a-04    placement     +8.8        0           +29.8     not run          not run  264,796
+top-a-04    clock tree    -56.0       -1.77       +22.7     not run          not run  264,343
+top-a-04    global route  -197.0      -46.5       met       56,054 edges     not run  265,798
+top-a-05    placement     +7.9        0           +29.1     not run          not run  264,980
+top-a-05    clock tree    -60.6       -0.92       +21.4     not run          not run  264,496
+top-a-05    global route  -328.4      -48.3       met       78,533 edges     not run  266,512
 top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
@@ -46,4 +52,5 @@ The records that decided something:
 * ``lane-cts.rst``: the lane's clock tree and global route, and why its views
   are now taken after the tree (lane-a-04, lane-b-02);
 * ``top-a.rst``: the top on the derived outline, the paths that miss, its
-  global route, and hard blockages in the channels (top-a-01 to top-a-03).
+  global route, hard blockages in the channels, and fences for the side pins'
+  registers, which were tried and taken out (top-a-01 to top-a-05).

@@ -149,6 +149,30 @@ eleven gates of the ingress decode. The register's own clock arrives at
 479.0 ps, 64 ps ahead of the mean, so a later leaf for the ingress registers
 closes it.
 
+Side-pin registers
+------------------
+
+In top-a-04 (RTL of 20:54) placement met with 8.8 ps, but the clock tree
+stage read -56.0 ps and global route -197.0 ps. The worst path after global
+route entered at ``chal_data[116]`` on the east edge and ran through 13
+repair buffers to ``u_challenge.challenge[116]``, which placement had put
+420 um west, next to the down bus that reads it.
+
+Run top-a-05 fenced the registers behind the side pins into 30 um at each end
+of the spine (``u_ingress.data_q``, ``u_ingress.in_ready``,
+``u_challenge.challenge`` and ``u_egress.out_*``, 678 cells). That only moved
+the long wire inside the cycle: the worst path after global route then ran
+from ``u_challenge.challenge[125]`` to ``u_down_bus.dn_data[381]``, -328.4 ps,
+and the overflow grew from 56,054 to 78,533 edges. The fences were taken out
+again. The challenge needs a second register stage between the east edge and
+the down bus, which the RTL must provide.
+
+After the tree, the worst register endpoints of both runs are
+``u_round_sum.have_query[*]`` (-56 to -61 ps). Their path starts at
+``in_valid`` (405 ps budget) and passes about 14 gates of the ingress decode
+before the round-sum enable, the same path that top-a-01 showed into
+``u_round_sum.sum_g2``.
+
 Not checked
 -----------
 
