@@ -154,9 +154,10 @@ Side-pin registers
 
 In top-a-04 (RTL of 20:54) placement met with 8.8 ps, but the clock tree
 stage read -56.0 ps and global route -197.0 ps. The worst path after global
-route entered at ``chal_data[116]`` on the east edge and ran through 13
-repair buffers to ``u_challenge.challenge[116]``, which placement had put
-420 um west, next to the down bus that reads it.
+route entered at ``chal_data[116]`` on the east edge and ran through a chain
+of repair buffers to ``u_challenge.challenge[116]``. Placement puts the
+challenge registers next to the down bus that reads them (in top-a-02 about
+420 um west of their pins).
 
 Run top-a-05 fenced the registers behind the side pins into 30 um at each end
 of the spine (``u_ingress.data_q``, ``u_ingress.in_ready``,
