@@ -7,7 +7,8 @@
 route_default_goal := $(.DEFAULT_GOAL)
 
 FINAL_DIR = $(BUILD)/final
-ROUTE_HOOKS = $(wildcard $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(PRE_FINAL_REPORT_TCL))
+ROUTE_PRE_TCL = $(ROOT)/flow/common/route_pin_access.tcl
+ROUTE_HOOKS = $(ROUTE_PRE_TCL)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION GDS_ALLOW_EMPTY
 
@@ -21,7 +22,7 @@ $(STAMPS)/route.sha1: FORCE
 	$(call content_stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_HOOKS),$(ROUTE_SETTINGS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha1
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) PRE_DETAIL_ROUTE_TCL=$(ROUTE_PRE_TCL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the final database, with its DEF and netlist, then the stream
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
