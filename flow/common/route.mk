@@ -12,7 +12,7 @@ ROUTE_HOOKS = $(ROUTE_PRE_TCL)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION GDS_ALLOW_EMPTY
 
-.PHONY: route final final_views
+.PHONY: route final final_views route_image
 
 route: $(RESULTS)/5_route.odb
 
@@ -53,7 +53,7 @@ final_views:
 	$(error only the lane is hardened; make final_views LEVEL=lue_lane)
 endif
 
-$(ROUTED_VIEWS)/views.sdc: $(SDC)
+$(ROUTED_VIEWS)/views.sdc: $(ROOT)/constraints/lue_lane/func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -65,5 +65,16 @@ $(ROUTED_VIEWS)/lue_lane_%.lib: $(RESULTS)/6_final.odb $(ROUTED_VIEWS)/views.sdc
 	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(ROUTED_VIEWS)/views.sdc VIEW_LIB=$@ \
 		LIB_DIR=$(LIB_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		$(PNR) $(ROOT)/flow/common/final_views.tcl
+
+# picture of the routed layout, and a small copy of the lane's for the
+# documents
+route_image: $(BUILD)/$(LEVEL)_routed.png
+
+$(BUILD)/$(LEVEL)_routed.png: $(FINAL_DIR)/$(LEVEL).def
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< DESIGN_IMAGE=$@ IMAGE_LEFS='$(IMAGE_LEFS)' \
+		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image_routed.log 2>&1
+
+$(ROOT)/doc/layout_lane_$(REVISION).png: $(ROOT)/build/lue_lane-$(REVISION)/lue_lane_routed.png
+	convert $< -resize 800x800 -colors 64 $@
 
 .DEFAULT_GOAL := $(route_default_goal)
