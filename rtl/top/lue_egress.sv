@@ -1,7 +1,11 @@
-// Egress pipeline. Each lane column pairs the INVERSE transfers of its two
-// lanes into one beat, and the four pair registers, which never hold a beat in
-// the same cycle, merge into one register before the output register at the
-// east edge. Query sum, round and final beats enter at the merge.
+// Egress chain along the spine. Each lane column pairs the INVERSE transfers
+// of its two lanes into one beat, and the beats travel east through one
+// register a column to the output register, which is the chain's last stage.
+// Pair n is produced a cycle after pair n - 1, so column 0 feeds column 1's
+// stage directly and the eastern pairs wait in delay registers at their entry,
+// which keeps every pair at four cycles from the lane's up bus to the output.
+// Query sum, round and final beats enter through a register of their own at
+// the east end.
 module lue_egress
     import lue_pkg::*;
 (
@@ -24,77 +28,109 @@ module lue_egress
     output logic [255:0] out_data
 );
 
-    logic         pair_valid [4];
-    logic         pair_query [4];
-    logic [25:0]  pair_tag [4];
-    logic [255:0] pair_data [4];
+    typedef struct packed {
+        logic         valid;
+        logic         query;
+        logic [25:0]  tag;
+        logic [255:0] data;
+    } beat_t;
 
-    logic         merge_valid;
-    logic [3:0]   merge_kind;
-    logic [31:0]  merge_tag;
-    logic [255:0] merge_data;
+    localparam beat_t IDLE = '0;
 
-    logic         merge_valid_next;
-    logic [3:0]   merge_kind_next;
-    logic [31:0]  merge_tag_next;
-    logic [255:0] merge_data_next;
+    beat_t pair [4];
+    beat_t stage_1;
+    beat_t delay_2;
+    beat_t stage_2;
+    beat_t delay_3 [2];
 
-    // pair registers
-    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic         last_valid;
+    logic         last_query;
+    logic [25:0]  last_tag;
+    logic [255:0] last_data;
+
+    logic         side_q_valid;
+    logic [3:0]   side_q_kind;
+    logic [31:0]  side_q_tag;
+    logic [255:0] side_q_data;
+
+    // a beat that is not valid reads as zero where chains merge
+    function automatic beat_t gated(beat_t beat);
+        return beat.valid ? beat : IDLE;
+    endfunction
+
+    // pair beats at each column's entry
+    for (genvar column = 0; column < 4; column++) begin : g_pair
         logic even_inverse;
         logic odd_inverse;
 
-        assign even_inverse = lane_valid[2 * pair] & (lane_op[2 * pair] == UP_INVERSE);
-        assign odd_inverse = lane_valid[2 * pair + 1] & (lane_op[2 * pair + 1] == UP_INVERSE);
+        assign even_inverse = lane_valid[2 * column] & (lane_op[2 * column] == UP_INVERSE);
+        assign odd_inverse = lane_valid[2 * column + 1] & (lane_op[2 * column + 1] == UP_INVERSE);
 
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                pair_valid[pair] <= 1'b0;
-            end else begin
-                pair_valid[pair] <= even_inverse | odd_inverse;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            pair_query[pair] <= (even_inverse & lane_info[2 * pair][12]) | (odd_inverse & lane_info[2 * pair + 1][12]);
-            pair_tag[pair] <= {odd_inverse, odd_inverse ? lane_info[2 * pair + 1][11:0] : 12'd0,
-                               even_inverse, even_inverse ? lane_info[2 * pair][11:0] : 12'd0};
-            pair_data[pair][127:0] <= even_inverse ? lane_data[2 * pair][127:0] : 128'd0;
-            pair_data[pair][255:128] <= odd_inverse ? lane_data[2 * pair + 1][127:0] : 128'd0;
-        end
+        assign pair[column].valid = even_inverse | odd_inverse;
+        assign pair[column].query = (even_inverse & lane_info[2 * column][12]) | (odd_inverse & lane_info[2 * column + 1][12]);
+        assign pair[column].tag = {odd_inverse, odd_inverse ? lane_info[2 * column + 1][11:0] : 12'd0,
+                                   even_inverse, even_inverse ? lane_info[2 * column][11:0] : 12'd0};
+        assign pair[column].data[127:0] = even_inverse ? lane_data[2 * column][127:0] : 128'd0;
+        assign pair[column].data[255:128] = odd_inverse ? lane_data[2 * column + 1][127:0] : 128'd0;
     end
 
-    // merge of the four columns and the side beats
-    always_comb begin
-        merge_valid_next = side_valid;
-        merge_kind_next = side_valid ? side_kind : 4'd0;
-        merge_tag_next = side_valid ? side_tag : 32'd0;
-        merge_data_next = side_valid ? side_data : 256'd0;
-        for (int pair = 0; pair < 4; pair++) begin
-            if (pair_valid[pair]) begin
-                merge_valid_next = 1'b1;
-                merge_kind_next = merge_kind_next | (pair_query[pair] ? KIND_QUERY_INV : KIND_TABLE_INV);
-                merge_tag_next = merge_tag_next | {6'd0, pair_tag[pair]};
-                merge_data_next = merge_data_next | pair_data[pair];
-            end
-        end
-    end
-
+    // column 1 takes pairs 0 and 1
     always_ff @(posedge clk) begin
         if (rst) begin
-            merge_valid <= 1'b0;
+            stage_1 <= IDLE;
         end else begin
-            merge_valid <= merge_valid_next;
+            stage_1 <= gated(pair[0]) | gated(pair[1]);
         end
     end
 
+    // column 2
     always_ff @(posedge clk) begin
-        merge_kind <= merge_kind_next;
-        merge_tag <= merge_tag_next;
-        merge_data <= merge_data_next;
+        if (rst) begin
+            delay_2 <= IDLE;
+            stage_2 <= IDLE;
+        end else begin
+            delay_2 <= gated(pair[2]);
+            stage_2 <= gated(stage_1) | gated(delay_2);
+        end
+    end
+
+    // column 3
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            delay_3[0] <= IDLE;
+            delay_3[1] <= IDLE;
+        end else begin
+            delay_3[0] <= gated(pair[3]);
+            delay_3[1] <= gated(delay_3[0]);
+        end
+    end
+
+    // side beats, as late as the pairs' last stage
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            side_q_valid <= 1'b0;
+            side_q_kind <= '0;
+            side_q_tag <= '0;
+            side_q_data <= '0;
+        end else begin
+            side_q_valid <= side_valid;
+            side_q_kind <= side_valid ? side_kind : 4'd0;
+            side_q_tag <= side_valid ? side_tag : 32'd0;
+            side_q_data <= side_valid ? side_data : 256'd0;
+        end
     end
 
     // output register, zero between beats
+    always_comb begin
+        beat_t inverse;
+
+        inverse = gated(stage_2) | gated(delay_3[1]);
+        last_valid = inverse.valid;
+        last_query = inverse.query;
+        last_tag = inverse.tag;
+        last_data = inverse.data;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
@@ -102,15 +138,17 @@ module lue_egress
             out_tag <= '0;
             out_data <= '0;
         end else begin
-            out_valid <= merge_valid;
-            out_kind <= merge_valid ? merge_kind : 4'd0;
-            out_tag <= merge_valid ? merge_tag : 32'd0;
-            out_data <= merge_valid ? merge_data : 256'd0;
+            out_valid <= last_valid | side_q_valid;
+            out_kind <= side_q_kind | (last_valid ? (last_query ? KIND_QUERY_INV : KIND_TABLE_INV) : 4'd0);
+            out_tag <= side_q_tag | {6'd0, last_tag};
+            out_data <= side_q_data | last_data;
         end
     end
 
-    // at most one source of the merge in a cycle
+    // at most one beat at each merge
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(pair[0].valid & pair[1].valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(stage_1.valid & delay_2.valid));
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        $onehot0({side_valid, pair_valid[3], pair_valid[2], pair_valid[1], pair_valid[0]}));
+        $onehot0({side_q_valid, stage_2.valid, delay_3[1].valid}));
 
 endmodule
