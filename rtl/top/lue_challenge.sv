@@ -1,4 +1,4 @@
-// Challenge port, registered at the east edge.
+// Challenge port, registered at the east edge and once more on its way west.
 module lue_challenge
     import lue_pkg::*;
 (
@@ -13,16 +13,19 @@ module lue_challenge
     output logic         error
 );
 
+    logic taken_edge;
+    ext_t captured;
+
     // A challenge is taken in the cycle it arrives, so waiting falls straight
     // from the pin and a second pulse in the next cycle counts as an error.
     always_ff @(posedge clk) begin
         if (rst) begin
             waiting <= 1'b0;
-            taken <= 1'b0;
+            taken_edge <= 1'b0;
             error <= 1'b0;
         end else begin
             waiting <= wait_start | (waiting & ~chal_valid);
-            taken <= chal_valid & waiting;
+            taken_edge <= chal_valid & waiting;
             error <= chal_valid & ~waiting;
         end
     end
@@ -30,7 +33,23 @@ module lue_challenge
     // follows the pin while waiting, so that the enable is a register
     always_ff @(posedge clk) begin
         if (waiting) begin
-            challenge <= chal_data;
+            captured <= chal_data;
+        end
+    end
+
+    // The edge register and the down bus are about 420 um apart, so the
+    // challenge takes a second stage there and is broadcast a cycle later.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            taken <= 1'b0;
+        end else begin
+            taken <= taken_edge;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (taken_edge) begin
+            challenge <= captured;
         end
     end
 
