@@ -118,6 +118,7 @@ module lue_top
 
     // query sum
     logic         query_clear;
+    logic         query_clear_q;
     logic         query_start;
     logic         query_valid;
     ext_t         query_sum;
@@ -131,6 +132,7 @@ module lue_top
     logic [15:0]  sum_message_info;
     logic [127:0] sum_message_data;
     logic         parts_clear;
+    logic         parts_clear_q;
     logic         parts_valid;
     ext_t         parts_g0;
     ext_t         parts_g1;
@@ -526,13 +528,25 @@ module lue_top
         .side_data          (sum_side_data)
     );
 
+    // The clears come from the ingress decode, which in_valid reaches late, so
+    // the sums take them a cycle later, long before any part arrives.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            query_clear_q <= 1'b0;
+            parts_clear_q <= 1'b0;
+        end else begin
+            query_clear_q <= query_clear;
+            parts_clear_q <= parts_clear;
+        end
+    end
+
     lue_round_sum u_round_sum (
         .clk        (clk),
         .rst        (rst),
         .lane_valid (lane_valid),
         .lane_op    (lane_op),
         .lane_data  (lane_data),
-        .clear      (parts_clear),
+        .clear      (parts_clear_q),
         .sum_valid  (parts_valid),
         .sum_g0     (parts_g0),
         .sum_g1     (parts_g1),
@@ -540,7 +554,7 @@ module lue_top
         .final_ready(finals_ready),
         .final_m    (finals_m),
         .final_t    (finals_t),
-        .query_clear(query_clear),
+        .query_clear(query_clear_q),
         .query_start(query_start),
         .query_valid(query_valid),
         .query_sum  (query_sum)
