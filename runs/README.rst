@@ -19,6 +19,8 @@ lane-b-01   placement     +10.2       0           +3.6      not run          not
 lane-a-04   placement     +18.6       0           +11.0     not run          not run  18,086
 lane-a-04   clock tree    +15.1       0           +21.7     not run          not run  17,977
 lane-a-04   global route  +10.7       0           met       210 edges        not run  18,250
+lane-a-05   placement     +21.0       0           +5.9      not run          not run  18,189
+lane-a-05   clock tree    +15.0       0           +18.5     not run          not run  18,045
 lane-b-02   placement     +20.5       0           -5.9      not run          not run  18,086
 lane-b-02   clock tree    +16.4       0           +18.5     not run          not run  18,106
 top-a-01    placement     -281.2      -80.78      +27.4     not run          not run  264,674
@@ -33,6 +35,9 @@ top-a-04    global route  -197.0      -46.5       met       56,054 edges     not
 top-a-05    placement     +7.9        0           +29.1     not run          not run  264,980
 top-a-05    clock tree    -60.6       -0.92       +21.4     not run          not run  264,496
 top-a-05    global route  -328.4      -48.3       met       78,533 edges     not run  266,512
+top-a-06    placement     +29.9       0           +29.2     not run          not run  265,169
+top-a-06    clock tree    +9.2        0           +23.4     not run          not run  264,549
+top-a-06    global route  -367.7      -39.7       met       37,546 edges     not run  266,440
 top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
@@ -40,6 +45,13 @@ From the clock tree on, clocks are propagated. At global route the slacks are
 those of the flow's own report, which times both corners, and hold is met
 after the flow's hold repair. Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
+
+Runs lane-a-05 and top-a-06 are the latest of revision A, on the RTL of
+commit a0cae66: the lane has 52,220 cells and 10,004 registers at synthesis
+and 57.5% utilization at the floorplan, the top 56,897 cells and 15,688
+registers of its own. Both meet at placement and after the clock tree, with
+SLVT at 11.9% of the lane's cells and 9.6% of the top's. The top still misses
+at global route, on the challenge input (see ``top-a.rst``).
 
 Run top-b-01 placed revision B (704.496 x 396.90 um, RTL of 20:41) on the
 lanes of lane-b-02. Its floorplan check passes, including the pins' offsets
