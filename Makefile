@@ -23,6 +23,7 @@ CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 LANE_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/views
 
 include tools/tools.mk
+include flow/common/route.mk
 
 # the level's settings, read here to stamp them
 DESIGN_CONFIG := $(CONFIG)
