@@ -22,6 +22,7 @@ module lue_sumcheck_ctl
 
     // lane rounds
     output logic         parts_clear,
+    input  logic         parts_low_valid,
     input  logic         parts_valid,
     input  ext_t         parts_g0,
     input  ext_t         parts_g1,
@@ -156,10 +157,12 @@ module lue_sumcheck_ctl
     end
 
     // values of the beats
+    // the lanes' g(0) and g(1) come a cycle ahead of their g(2)
     always_ff @(posedge clk) begin
-        if ((state == SC_PARTS) & parts_valid) begin
+        if ((state == SC_PARTS) & parts_low_valid) begin
             value_0 <= parts_g0;
             value_1 <= parts_g1;
+        end else if ((state == SC_PARTS) & parts_valid) begin
             value_2 <= parts_g2;
         end else if ((state == SC_TOP_ROUND) & top_round_valid) begin
             value_0 <= top_round_g0;

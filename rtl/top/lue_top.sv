@@ -133,6 +133,7 @@ module lue_top
     logic [127:0] sum_message_data;
     logic         parts_clear;
     logic         parts_clear_q;
+    logic         parts_low_valid;
     logic         parts_valid;
     ext_t         parts_g0;
     ext_t         parts_g1;
@@ -466,12 +467,6 @@ module lue_top
     lue_total_path #(.OFFSET(TOTAL_INV_OFFSET)) u_total_path (
         .clk           (clk),
         .rst           (rst),
-        .lane_valid    (lane_valid),
-        .lane_op       (lane_op),
-        .lane_data     (lane_data),
-        .inverter_valid(inverter_valid),
-        .inverter_lane (inverter_lane),
-        .inverter_total(inverter_total),
         .inverse_valid (inverse_valid),
         .inverse_lane  (inverse_lane),
         .inverse       (inverse),
@@ -505,6 +500,7 @@ module lue_top
         .message_data       (sum_message_data),
         .message_taken      (message_taken & ~ingress_message_valid),
         .parts_clear        (parts_clear),
+        .parts_low_valid    (parts_low_valid),
         .parts_valid        (parts_valid),
         .parts_g0           (parts_g0),
         .parts_g1           (parts_g1),
@@ -541,23 +537,27 @@ module lue_top
     end
 
     lue_round_sum u_round_sum (
-        .clk        (clk),
-        .rst        (rst),
-        .lane_valid (lane_valid),
-        .lane_op    (lane_op),
-        .lane_data  (lane_data),
-        .clear      (parts_clear_q),
-        .sum_valid  (parts_valid),
-        .sum_g0     (parts_g0),
-        .sum_g1     (parts_g1),
-        .sum_g2     (parts_g2),
-        .final_ready(finals_ready),
-        .final_m    (finals_m),
-        .final_t    (finals_t),
-        .query_clear(query_clear_q),
-        .query_start(query_start),
-        .query_valid(query_valid),
-        .query_sum  (query_sum)
+        .clk          (clk),
+        .rst          (rst),
+        .lane_valid   (lane_valid),
+        .lane_op      (lane_op),
+        .lane_data    (lane_data),
+        .clear        (parts_clear_q),
+        .sum_low_valid(parts_low_valid),
+        .sum_valid    (parts_valid),
+        .sum_g0       (parts_g0),
+        .sum_g1       (parts_g1),
+        .sum_g2       (parts_g2),
+        .final_ready  (finals_ready),
+        .final_m      (finals_m),
+        .final_t      (finals_t),
+        .query_clear  (query_clear_q),
+        .query_start  (query_start),
+        .query_valid  (query_valid),
+        .query_sum    (query_sum),
+        .total_valid  (inverter_valid),
+        .total_lane   (inverter_lane),
+        .total        (inverter_total)
     );
 
     lue_final_rounds u_final_rounds (
