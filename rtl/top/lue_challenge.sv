@@ -10,6 +10,7 @@ module lue_challenge
     output logic         waiting,
     output logic         taken,
     output ext_t         challenge,
+    output ext_t         edge_copy,
     output logic         error
 );
 
@@ -39,6 +40,8 @@ module lue_challenge
 
     // The edge register and the down bus are about 420 um apart, so the
     // challenge takes a second stage there and is broadcast a cycle later.
+    // The last rounds read the edge register, which holds the same value from
+    // then on, so that they do not pull the second stage east.
     always_ff @(posedge clk) begin
         if (rst) begin
             taken <= 1'b0;
@@ -52,5 +55,7 @@ module lue_challenge
             challenge <= captured;
         end
     end
+
+    assign edge_copy = captured;
 
 endmodule

@@ -126,6 +126,8 @@ module lue_top
     // sumcheck
     logic         sum_start;
     logic [3:0]   sum_k;
+    logic         sum_start_q;
+    logic [3:0]   sum_k_q;
     logic         sum_done;
     logic         sum_message_valid;
     logic [2:0]   sum_message_op;
@@ -155,6 +157,7 @@ module lue_top
     logic         waiting;
     logic         challenge_taken;
     ext_t         challenge;
+    ext_t         challenge_edge;
     logic         challenge_error;
 
     // egress beats other than inverses
@@ -487,12 +490,25 @@ module lue_top
         .out_inverse(inverse)
     );
 
-    // sumcheck
+    // sumcheck, started a cycle after the decode so that in_valid stays off
+    // the sequencer, which sits near the east end of the up chain
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sum_start_q <= 1'b0;
+        end else begin
+            sum_start_q <= sum_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum_k_q <= sum_k;
+    end
+
     lue_sumcheck_ctl u_sumcheck_ctl (
         .clk                (clk),
         .rst                (rst),
-        .start              (sum_start),
-        .k                  (sum_k),
+        .start              (sum_start_q),
+        .k                  (sum_k_q),
         .done               (sum_done),
         .message_valid      (sum_message_valid),
         .message_op         (sum_message_op),
@@ -571,7 +587,7 @@ module lue_top
         .round_g1       (top_round_g1),
         .round_g2       (top_round_g2),
         .challenge_valid(top_challenge_valid),
-        .challenge      (challenge),
+        .challenge      (challenge_edge),
         .final_valid    (top_final_valid),
         .final_m        (top_final_m),
         .final_t        (top_final_t),
@@ -587,6 +603,7 @@ module lue_top
         .waiting   (waiting),
         .taken     (challenge_taken),
         .challenge (challenge),
+        .edge_copy (challenge_edge),
         .error     (challenge_error)
     );
 
