@@ -23,6 +23,8 @@ lane-a-05   placement     +21.0       0           +5.9      not run          not
 lane-a-05   clock tree    +15.0       0           +18.5     not run          not run  18,045
 lane-b-02   placement     +20.5       0           -5.9      not run          not run  18,086
 lane-b-02   clock tree    +16.4       0           +18.5     not run          not run  18,106
+lane-b-03   placement     +21.7       0           +3.2      not run          not run  18,188
+lane-b-03   clock tree    +11.8       0           +15.1     not run          not run  18,056
 top-a-01    placement     -281.2      -80.78      +27.4     not run          not run  264,674
 top-a-02    placement     -12.6       -0.039      +24.4     not run          not run  264,889
 top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not run  264,498
@@ -39,6 +41,7 @@ top-a-06    placement     +29.9       0           +29.2     not run          not
 top-a-06    clock tree    +9.2        0           +23.4     not run          not run  264,549
 top-a-06    global route  -367.7      -39.7       met       37,546 edges     not run  266,440
 top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
+top-b-02    placement     -5.5        -0.006      +26.9     not run          not run  243,490
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
@@ -56,6 +59,10 @@ at global route, on the challenge input (see ``top-a.rst``).
 Run top-b-01 placed revision B (704.496 x 396.90 um, RTL of 20:41) on the
 lanes of lane-b-02. Its floorplan check passes, including the pins' offsets
 from the north-west corner, which equal those of top-a-03 to the nanometre.
+Run lane-b-03 took the lane of commit a0cae66 to its clock tree (63.4% at the
+floorplan), and top-b-02 placed the top RTL of 21:41, whose round sums and
+egress now run along the spine column by column (78,034 cells and 17,172
+registers at synthesis). Its check passes.
 
 The records that decided something:
 
