@@ -40,6 +40,9 @@ top-a-05    global route  -328.4      -48.3       met       78,533 edges     not
 top-a-06    placement     +29.9       0           +29.2     not run          not run  265,169
 top-a-06    clock tree    +9.2        0           +23.4     not run          not run  264,549
 top-a-06    global route  -367.7      -39.7       met       37,546 edges     not run  266,440
+top-a-07    placement     +18.6       0           +26.3     not run          not run  267,204
+top-a-07    clock tree    +14.6       0           +18.5     not run          not run  266,773
+top-a-07    global route  -23.0       -0.028      met       3,033 edges      not run  268,067
 top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
 top-b-02    placement     -5.5        -0.006      +26.9     not run          not run  243,490
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
@@ -49,12 +52,15 @@ those of the flow's own report, which times both corners, and hold is met
 after the flow's hold repair. Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
 
-Runs lane-a-05 and top-a-06 are the latest of revision A, on the RTL of
-commit a0cae66: the lane has 52,220 cells and 10,004 registers at synthesis
-and 57.5% utilization at the floorplan, the top 56,897 cells and 15,688
-registers of its own. Both meet at placement and after the clock tree, with
-SLVT at 11.9% of the lane's cells and 9.6% of the top's. The top still misses
-at global route, on the challenge input (see ``top-a.rst``).
+Runs lane-a-05 and top-a-07 are the latest of revision A. The lane (commit
+a0cae66) has 52,220 cells and 10,004 registers at synthesis and 57.5%
+utilization at the floorplan. The top (commit bf58d6f, with the round sums,
+egress and batch totals carried along the spine column by column and the
+challenge registered twice) has 77,871 cells and 17,177 registers of its own.
+Both meet at placement and after the clock tree, with SLVT at 11.9% of the
+lane's cells and 13.5% of the top's. At global route the top misses by 23.0 ps
+(``u_ingress.beat_valid`` to ``u_down_bus.dn_data[214]``), where top-a-06 on
+the RTL before missed by 367.7 ps with twelve times the overflow.
 
 Run top-b-01 placed revision B (704.496 x 396.90 um, RTL of 20:41) on the
 lanes of lane-b-02. Its floorplan check passes, including the pins' offsets
