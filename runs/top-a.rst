@@ -174,6 +174,34 @@ After the tree, the worst register endpoints of both runs are
 before the round-sum enable, the same path that top-a-01 showed into
 ``u_round_sum.sum_g2``.
 
+Latest runs
+-----------
+
+Run top-a-06 (RTL of commit a0cae66, 56,897 cells) met at placement with
+29.9 ps and after the tree with 9.2 ps, but missed by 367.7 ps at global
+route on the challenge input, with 37,546 edges over the adjusted capacity.
+The RTL then registered the challenge a second time between the east edge and
+the down bus, and carried the round sums, the egress beats and the batch
+totals along the spine one column at a time (commits fb7ed45, f3c7b29, aed0cc7
+and bf58d6f). Run top-a-07 took that RTL (77,871 cells, 17,177 registers):
+
+=============  ==========  ==========  ==========  =============
+Stage          WNS (ps)    TNS (ns)    Hold (ps)   Overflow
+=============  ==========  ==========  ==========  =============
+placement      +18.6       0           +26.3
+clock tree     +14.6       0           +18.5
+global route   -23.0       -0.028      met         3,033 edges
+=============  ==========  ==========  ==========  =============
+
+::
+
+    M4             1449015        720104           49.70%             2 /  0 / 1931
+    [INFO GRT-9010] 3033 gcell edges exceed the adjusted capacity by 3162 tracks; all have free tracks.
+
+The worst path after global route runs from ``u_ingress.beat_valid`` to
+``u_down_bus.dn_data[214]`` (-23.0 ps), the ingress valid fanning out to the
+down bus data registers across the spine.
+
 Not checked
 -----------
 
