@@ -215,8 +215,8 @@ $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image.log 2>&1
 
 # The test command of CI. Each step fails the run; the flow goes through
-# placement at full size, and negative slack passes only where
-# signoff/pending lists it.
+# placement at full size, negative slack passes only where signoff/pending
+# lists it, and the last netlist of each level is proved equal to the RTL.
 SIGNOFF ?= signoff
 SOURCE_CHECKS = lock,design,bench,coverage,mutants
 
@@ -243,3 +243,6 @@ test-flow:
 	$(MAKE) place check timing LEVEL=lue_top REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_place.txt --name lue_top-a
 	$(SIGNOFF) run signoff/lue_top.toml --early build/lue_top-a/lue_top_placed.def -j $(THREADS)
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a STAGE=4_cts
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a STAGE=3_place LANE_STAGE=4_cts
+	$(MAKE) -f tests/gate/Makefile vt REVISION=a
