@@ -1,5 +1,6 @@
-# Detailed route, fill, the final database and its GDS, with the files that
-# sign-off reads and, for the lane, its views taken from the routed layout.
+# Global and detailed route, fill, the final database and its GDS, with the
+# files that sign-off reads and, for the lane, its views taken from the
+# routed layout.
 #
 #   make route final LEVEL=lue_lane
 #   make final_views LEVEL=lue_lane
@@ -7,35 +8,46 @@
 route_default_goal := $(.DEFAULT_GOAL)
 
 FINAL_DIR = $(BUILD)/final
+GRT_PRE_TCL = $(ROOT)/flow/common/route_bank_straps.tcl
 ROUTE_PRE_TCL = $(ROOT)/flow/common/route_pin_access.tcl
-ROUTE_HOOKS = $(ROUTE_PRE_TCL)
+ROUTE_HOOKS = $(GRT_PRE_TCL) $(ROUTE_PRE_TCL)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION GDS_ALLOW_EMPTY
 
+# Global and detailed route run in a flow variant of their own, on a copy of
+# the clock tree stage, so that later runs of the earlier stages leave a
+# routed layout and its netlist whole.
+ROUTE_VARIANT = routed
+ROUTE_RESULTS = $(BUILD)/results/asap7/$(LEVEL)/$(ROUTE_VARIANT)
+ROUTE_ORFS = $(ORFS) FLOW_VARIANT=$(ROUTE_VARIANT)
+
 .PHONY: route final final_views route_image
 
-route: $(RESULTS)/5_route.odb
+route: $(ROUTE_RESULTS)/5_route.odb
 
-# The stamp holds the global route's sum, so that these stages follow its
-# content and never start the stages before it.
 $(STAMPS)/route.sha1: FORCE
-	$(call content_stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_HOOKS),$(ROUTE_SETTINGS))
+	$(call content_stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_HOOKS),$(ROUTE_SETTINGS))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha1
-	$(ORFS) PRE_DETAIL_ROUTE_TCL=$(ROUTE_PRE_TCL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha1
+	@mkdir -p $(@D)
+	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(@D)/
+	$(ROUTE_ORFS) PRE_GLOBAL_ROUTE_TCL=$(GRT_PRE_TCL) do-5_1_grt
+
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
+	$(ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(ROUTE_PRE_TCL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the final database, with its DEF and netlist, then the stream
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+$(ROUTE_RESULTS)/6_final.odb: $(ROUTE_RESULTS)/5_route.odb
+	$(ROUTE_ORFS) do-finish
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
+$(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v: $(ROUTE_RESULTS)/6_final.odb ;
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(ORFS) do-gds
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def
+	$(ROUTE_ORFS) do-gds
 
 final: $(foreach kind,def gds v,$(FINAL_DIR)/$(LEVEL).$(kind))
 
-$(FINAL_DIR)/$(LEVEL).%: $(RESULTS)/6_final.%
+$(FINAL_DIR)/$(LEVEL).%: $(ROUTE_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -57,11 +69,11 @@ $(ROUTED_VIEWS)/views.sdc: $(ROOT)/constraints/lue_lane/func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(ROUTED_VIEWS)/lue_lane.lef: $(RESULTS)/6_final.odb
+$(ROUTED_VIEWS)/lue_lane.lef: $(ROUTE_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	DESIGN_DB=$< VIEW_LEF=$@ $(PNR) $(ROOT)/flow/common/write_lef.tcl
 
-$(ROUTED_VIEWS)/lue_lane_%.lib: $(RESULTS)/6_final.odb $(ROUTED_VIEWS)/views.sdc
+$(ROUTED_VIEWS)/lue_lane_%.lib: $(ROUTE_RESULTS)/6_final.odb $(ROUTED_VIEWS)/views.sdc
 	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(ROUTED_VIEWS)/views.sdc VIEW_LIB=$@ \
 		LIB_DIR=$(LIB_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		$(PNR) $(ROOT)/flow/common/final_views.tcl
