@@ -14,7 +14,10 @@ read_db $::env(DESIGN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(VIEW_LIB)].spef
+write_spef $spef
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 
