@@ -70,3 +70,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained by the flow after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["dn_info[12]", "dn_info[13]", "dn_info[14]", "dn_info[15]"]
+reason = "the down bus is one bus for all transfer types, and no type defines bits 15:12 of dn_info"
