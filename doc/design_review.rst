@@ -62,14 +62,18 @@ First round
      - serious
      - Die about 620 x 388 um (B 620 x 349), spines about 63 and 54 um, west
        and east pins in the 39 um band that both spines cover.
-     - floorplan check script on both revisions; pin comparison A/B
+     - floorplan check on both revisions, which also compares B's pin
+       offsets from the north-west corner with A's (runs top-a-07 and
+       top-b-02)
    * - R7
      - About 1,410 wires cross the middle of the spine against 1,236 tracks
        in B.
      - moderate
      - One shared bus each way between a lane and the top; cross-lane sums
        accumulated along the spine.
-     - global-route overflow of the top in both revisions (*open*)
+     - global-route overflow of the top, run top-a-07 (3,033 edges over
+       the adjusted capacity after the up path was chained along the
+       spine, from 78,533); revision B *open*
    * - R8
      - All lanes finish an inverse in the same cycle, and the egress takes two
        a beat, so the latency would depend on the lane.
@@ -81,7 +85,8 @@ First round
        see the synchronous reset.
      - moderate
      - The clock-gate wrapper enables the clock while the reset is asserted.
-     - four-state reset simulation (*open*)
+     - four-state reset run of the placed netlists of both levels
+       (``make -f tests/gate/Makefile xcheck``)
 
 Second round
 ------------
@@ -118,7 +123,8 @@ Second round
      - Alpha comes in the inversion's command beat and is latched into each
        batch at its first beat. The prefix word holds alpha - v_i, so the
        backward pass needs no alpha.
-     - bench run with back-to-back inversions of different alphas
+     - bench run ``mixed``: operations back to back, each with its own
+       alpha
    * - 4
      - The top's tree balances its registers to the lanes' clock pins, so the
        lanes' registers are later by the lanes' own insertion delay, which
@@ -128,3 +134,39 @@ Second round
        using the lane's insertion delay from its views at each corner. The
        lane's port budgets are half a period each way.
      - flat timing across the levels (*open*)
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - A batch with one value equal to a base-field alpha has a zero total,
+       and the backward pass then gave zero for all 64 values, not only for
+       that one.
+     - serious
+     - A zero difference enters the chain as 1 with a flag, and only its own
+       inverse is zero.
+     - bench runs ``mixed`` and ``case`` (small table)
+   * - L2
+     - The plan's up path brought every lane's 256-bit bus to central
+       registers, so global route of the top overflowed by 78,533 edges in
+       the middle of the spine.
+     - serious
+     - Inverse beats, totals, round parts and FINAL pairs travel east along
+       the spine through one register stage a column, and the sums are
+       accumulated on the way.
+     - run top-a-07; R7
+   * - L3
+     - The plan's rule for the number of multipliers assumed the pool to be
+       60% of a lane; it is a fifth, so no M comes near the planned size.
+     - moderate
+     - M stays at 4; the cell count is listed against the estimate.
+     - trial synthesis record (``runs/sizing.rst``)
