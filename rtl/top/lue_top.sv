@@ -1,7 +1,9 @@
 // Top of the LogUp engine. The ingress deals commands and data beats to the
-// eight lanes over one broadcast down bus, and the lanes' up buses feed the
-// batch-total inverter, the round and query sums and the egress. A register
-// ring on its own clock reads status and errors through two handshakes.
+// eight lanes over one broadcast down bus. The lanes' up buses feed two chains
+// that run east along the spine, one carrying inverse beats to the egress and
+// one carrying batch totals to the inverter, round and query sums and FINAL
+// pairs. A register ring on its own clock reads status and errors through two
+// handshakes.
 module lue_top
     import lue_pkg::*;
 (
@@ -466,7 +468,7 @@ module lue_top
         .dn_data      (dn_data)
     );
 
-    // batch totals
+    // inverses of the batch totals
     lue_total_path #(.OFFSET(TOTAL_INV_OFFSET)) u_total_path (
         .clk           (clk),
         .rst           (rst),
