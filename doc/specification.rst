@@ -311,6 +311,31 @@ back in the middle of the far edge, and the two counter banks below them.
 Revision B's shorter lane takes the same placement. No west or east pin of
 the top lies in the southern tenth of the outline.
 
+Up path along the spine
+-----------------------
+
+Each lane's up bus ends in registers of its own beside the lane's pins. From
+there two chains run east along the spine, with one register stage a column,
+so that only one set of wires crosses each column boundary:
+
+* the inverse chain carries the egress beats. Column n's pair beat enters it
+  after a delay that makes every lane's inverse take 4 cycles from its up bus
+  to the output register, and the four pairs still leave in successive
+  cycles;
+* the sum chain carries round parts, query sums, batch totals and FINAL pairs.
+  Each column adds its two lanes' parts to the sum from the west and passes
+  it on, so the sums are complete at the east end. Totals of different lanes
+  never meet on it, because their slots are 56 cycles apart, and reach the
+  inverter 0 to 3 cycles later than a direct bus would, inside the 9 cycles
+  of slack before the TOTAL_INV phase.
+
+About 550 wires cross each column boundary for the up path, against more
+than 2,000 at the middle of the spine when every lane's bus ran to central
+registers.
+
+The challenge passes two registers, one at the east edge and one beside the
+down bus, so its broadcast to the lanes comes a cycle after the capture.
+
 Routing and power
 -----------------
 
