@@ -214,9 +214,11 @@ $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< DESIGN_IMAGE=$@ IMAGE_LEFS='$(IMAGE_LEFS)' \
 		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image.log 2>&1
 
-# The test command of CI. Each step fails the run; the flow goes through
-# placement at full size, negative slack passes only where signoff/pending
-# lists it, and the last netlist of each level is proved equal to the RTL.
+# The test command of CI. Each step fails the run. The flow goes through
+# detailed routing at the lane, which routes, and through placement at the
+# top, which does not yet; negative slack and router violations pass only
+# where signoff/pending lists them, and the last netlist of each level is
+# proved equal to the RTL.
 SIGNOFF ?= signoff
 SOURCE_CHECKS = lock,design,bench,coverage,mutants
 
@@ -239,6 +241,9 @@ test-sources:
 test-flow:
 	$(MAKE) place cts views check timing LEVEL=lue_lane REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
+	$(MAKE) route final LEVEL=lue_lane REVISION=a
+	python3 scripts/drc_gate.py --name lue_lane-a \
+		--report build/lue_lane-a/reports/asap7/lue_lane/routed/5_route_drc.rpt
 	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
 	$(MAKE) place check timing LEVEL=lue_top REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_place.txt --name lue_top-a
