@@ -541,6 +541,25 @@ module lue_tb;
     end
   endfunction
 
+  // Beats 1 to 7 of lane 7's and lane 0's batches in the seven cycles before
+  // the next slot, so that the next batch's first beat follows without a gap.
+  // The block sends lane 6's and lane 7's total inverses to the lanes a few
+  // cycles before those two slots, and neither may hold back that first beat.
+  function automatic void packed_plan(int batches, output int offsets[$]);
+    offsets.delete();
+    for (int batch = 0; batch < batches; batch++) begin
+      int lane;
+      int next_slot;
+      lane = batch % 8;
+      next_slot = (lane == 7) ? SLOT_PERIOD : SLOT_SPACING * (lane + 1) + (lane + 1) / 2;
+      for (int beat = 0; beat < 8; beat++)
+        if (beat > 0 && (lane == 7 || lane == 0))
+          offsets.push_back(next_slot - (SLOT_SPACING * lane + lane / 2) - 8 + beat);
+        else
+          offsets.push_back(-1);
+    end
+  endfunction
+
   task automatic test_pauses();
     bit [31:0] slots[$];
     bit [31:0] queries[$];
@@ -561,6 +580,9 @@ module lue_tb;
     send_queries(alpha, queries);
     random_queries(5, 50, queries);
     pause_plan(5, plan_gap, plan_offsets);
+    send_queries(alpha, queries);
+    random_queries(18, 50, queries);
+    packed_plan(18, plan_offsets);
     send_queries(alpha, queries);
     send_sumcheck(9);
     wait_idle();
@@ -611,7 +633,8 @@ module lue_tb;
     expect_errors((1 << ERR_INDEX_RANGE) | (1 << ERR_BAD_BEAT), "INDEX_RANGE and BAD_BEAT");
     clear_errors((1 << ERR_INDEX_RANGE) | (1 << ERR_BAD_BEAT));
 
-    // The bound moves with k
+    // The bound moves with k. Each slot has its own range check, so beat n
+    // carries a row beyond the table in slot n, and QUERIES must leave them out.
     for (int k = 10; k <= 12; k++) begin
       random_rows(k, 2, 100, slots);
       send_count(k, slots);
@@ -619,11 +642,14 @@ module lue_tb;
       ring_settle();
       ring_expect(REG_ERRORS, 0, $sformatf("rows below 2^%0d", k));
       if (k < 12) begin
-        slots[6] = 32'h8000_0000 | (1 << k) | rand_range(0, (1 << k) - 1);
+        random_rows(k, 8, 100, slots);
+        for (int beat = 0; beat < 8; beat++)
+          slots[9 * beat] = 32'h8000_0000 | (rand_range(1, (1 << (12 - k)) - 1) << k) | rand_range(0, (1 << k) - 1);
         send_count(k, slots);
         wait_idle();
-        expect_errors(1 << ERR_INDEX_RANGE, $sformatf("a row beyond 2^%0d", k));
+        expect_errors(1 << ERR_INDEX_RANGE, $sformatf("rows beyond 2^%0d", k));
         clear_errors(1 << ERR_INDEX_RANGE);
+        settle_and_check_counts($sformatf("rows beyond 2^%0d", k));
       end
     end
 
