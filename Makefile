@@ -251,3 +251,31 @@ test-flow:
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a STAGE=4_cts
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a STAGE=3_place LANE_STAGE=4_cts
 	$(MAKE) -f tests/gate/Makefile vt REVISION=a
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own gate-level checks. A failing level does not stop the next
+# one, and the target fails if any step failed.
+.PHONY: signoff handoff
+
+signoff:
+	@status=0; \
+	$(MAKE) lane route final final_views LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
+	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
+	$(MAKE) top route final LEVEL=lue_top REVISION=$(REVISION) LANE_VIEWS=$(ROOT)/build/lue_lane-$(REVISION)/final || status=1; \
+	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) STAGE=4_cts || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) STAGE=3_place LANE_STAGE=4_cts || status=1; \
+	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) || status=1; \
+	exit $$status
+
+# The hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and the
+# SDC of each mode, as far as the level has been built.
+HANDOFF = $(ROOT)/build/handoff/$(REVISION)
+
+handoff:
+	@for level in lue_lane lue_top; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
+		ls build/$$level-$(REVISION)/final/ >/dev/null 2>&1 || { echo "$$level: no final views"; exit 1; }; \
+		cp build/$$level-$(REVISION)/final/* $(HANDOFF)/$$level/; \
+	done
