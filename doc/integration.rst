@@ -11,7 +11,8 @@ Views
 
 Each revision is delivered as a routed database, GDS, an abstract LEF, one
 Liberty view for each corner, the final netlist, SPEF for each corner and the
-SDC of each mode. ``make handoff`` builds them under ``build/handoff/``.
+SDC of each mode. ``make handoff`` collects them under ``build/handoff/``, as
+far as each level has been built.
 
 Clocks
 ------
