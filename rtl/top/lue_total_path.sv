@@ -65,8 +65,19 @@ module lue_total_path
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) inverse_valid |-> ~hold_valid);
+    // The checks below are judged only once the reset has been seen, because
+    // a random start state holds any value until the reset has acted. The
+    // flag feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) inverse_valid |-> ~hold_valid);
     // an inverse that missed its phase would wait a whole period
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_age < 6'(SPACING - 1));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) hold_age < 6'(SPACING - 1));
 
 endmodule
