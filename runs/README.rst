@@ -45,6 +45,9 @@ top-a-07    clock tree    +14.6       0           +18.5     not run          not
 top-a-07    global route  -23.0       -0.028      met       3,033 edges      not run  268,067
 top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
 top-b-02    placement     -5.5        -0.006      +26.9     not run          not run  243,490
+lane-a-04   routed        +28.5       0           +7.7      210 edges        0        18,250
+lane-a-05   global route  +13.3       0           met       455 edges        not run  18,292
+lane-a-05   routed        +24.2       0           +9.0      455 edges        0        18,292
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are

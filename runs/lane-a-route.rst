@@ -1,0 +1,160 @@
+Lane, revision A: routing and sign-off
+======================================
+
+The lane was taken from its clock tree to a routed database and GDS with
+``make route final final_views LEVEL=lue_lane``. Run lane-a-04 routed the
+global route of 20:01 (lane RTL of commit 2a808b4). The lane was synthesized
+and placed again at 21:20 (lane-a-05, commit a0cae66) while that route ran, so
+the layout that went to sign-off is lane-a-05's. Its global and detailed
+routes run in a flow variant of their own (``results/asap7/lue_lane/routed``)
+on a copy of the clock tree stage, so that a later run of the earlier stages
+leaves the routed layout and its netlist whole. The router's own lines for
+these runs are kept in ``tools/logs/lane_route_a.txt``.
+
+The DEF, GDS and netlist are in ``build/lue_lane-a/final/`` (``lue_lane.def``,
+``lue_lane.gds`` and ``lue_lane.v``), where ``signoff/lue_lane.toml`` reads
+them. The lane's LEF and one Liberty view for each corner lie beside them,
+written from the routed layout with extracted wires. The top reads them with
+``LANE_VIEWS=build/lue_lane-a/final``.
+
+Global route
+------------
+
+Global routing left 210 gcell edges over the router's adjusted capacity in
+lane-a-04 and 455 in lane-a-05, by about one track each, with tracks still free on
+every one of them. Nearly all of them are on M6 over the middle of the far
+edge, across the two counter banks and the lower end of the inner column
+memories. The memories block M1 to M4, so M6 is the only horizontal layer
+there, and the inner column memory 2 faces west while 405 of its 863 pin
+connections lead to logic east of the stack. The rest lie along the west pin
+edge of counter bank 0. The router's own estimate puts the tightest spot at
+111% of what detailed routing can fill, with 1.6% of the lane above 100%.
+
+We tried a smaller capacity reserve on the two upper layers (0.15 on M5 and
+0.10 on M6 in place of 0.25), since they carry no cell pins. The count fell to
+12 edges, but the estimate rose to 122% with 6.1% of the lane above 100%,
+because the demand moved to the pin edges. We kept the reserve of 0.25 and let
+detailed routing judge. The overflow stays open, and its cure lies in the
+macro placement.
+
+Detailed route
+--------------
+
+The first detailed route of lane-a-04 ended with 379 violations. All but one
+were at the west pin edge of counter bank 0 (x = 76.2 um): spacing and shorts
+on M4, and shorts on M5 and M6 right at the pins. The banks' M4 pins stand
+0.144 um apart. Bank 0's pin edge lies on the M5 tracks (pin centre at
+76.236 um, track 1,588 of the 0.048 um grid), so the router entered its pins
+from above, and the stubs of neighbouring pins collided. Bank 1's pin edge
+(92.984 um) lies between M5 tracks, and its pins, entered on M4, routed
+clean. Extraction in the final report then refused the layout, with 91 faults
+counted.
+
+``flow/common/route_pin_access.tcl`` puts a 0.072 um M5 blockage over each
+bank's pin edge for the detailed route, so both banks are entered on M4. The
+final report deletes it before the DEF is written. With it the router left one
+violation in both lane-a-04 and lane-a-05: 0.032 um of M4 spacing between the
+obstructions of the inner column memories 2 and 3, which stand back to back at
+x = 84.592 and 84.624 um. No wire can mend that, and the sign-off routing check
+does not count it (``router_violations`` 0). The memories should abut or keep
+a full spacing.
+
+IR drop
+-------
+
+The first sign-off run read 0.999% of drop on VDD and 1.039% on VSS, twice the
+lane's share of 0.5%, both at the centre of counter bank 1 (88.80, 83.86 um).
+The memories' grid joins a macro's M4 rails only where a lane strap crosses
+it, and at the lane's 5.4 um strap pitch an 8.36 um bank gets one pair of M5
+straps. Sign-off takes the bank's 2 mW at its centre.
+
+::
+
+    fail drop/VDD: 0.99886 % (at most 0.5), 6.99 mV at g_bank[1].u_bank.u_ram.u_macro (88.804, 84.24)
+    fail drop/VSS: 1.0393 % (at most 0.5), 7.28 mV at g_bank[1].u_bank.u_ram.u_macro (88.804, 83.856)
+
+``flow/common/route_bank_straps.tcl`` adds a macro grid over the two banks
+before global routing: M5 strap pairs every 1.35 um, joined to the banks' M4
+rails and the lane's M6 straps. In our own analysis with the memories' power
+alone, bank 1's drop fell from 2.48 to 0.67 mV. The second sign-off run read
+0.476% on VDD and 0.481% on VSS (3.37 mV), now at clock leaf buffers in the
+logic and no longer at the banks. That passes, with 0.13 mV to spare.
+
+::
+
+    drop/VDD: 0.47643 % (at most 0.5), 3.33 mV at clkbuf_leaf_69_clk (133.38, 100.98)
+    drop/VSS: 0.481 % (at most 0.5), 3.37 mV at clkbuf_leaf_54_clk (74.682, 99.09)
+
+Timing and clocks
+-----------------
+
+Hold was repaired at both corners at global route, with a margin of 10 ps
+(1,724 buffers in lane-a-05). Sign-off extracts the wires afresh and times
+each mode and corner on its own.
+
+At sign-off the clock pins see at most 35.0 ps of slew at the typical corner
+(limit 60 ps), with 24.2 ps of skew and 226 ps of latency. Setup and hold
+hold in both modes at every corner. The worst figures of the functional mode
+are these:
+
+==========  ==========  ==========
+Corner      Setup (ps)  Hold (ps)
+==========  ==========  ==========
+SS          +24.2       +17.3
+TT          +179.6      +14.6
+FF          +227.0      +9.0
+==========  ==========  ==========
+
+Results
+-------
+
+Both sign-off runs read the whole configuration with four threads. The first
+ran on lane-a-04's layout, the second on lane-a-05's with the bank straps.
+
+======================  ===================  ===================
+Figure                  First run            Second run
+======================  ===================  ===================
+Layout                  lane-a-04            lane-a-05
+Router markers          1 (379 without the   1
+                        blockage)
+Routing check           0                    0
+DRC (flow's deck)       0                    0
+Setup, SS (ps)          +28.5                +24.2
+Hold, FF (ps)           +7.7                 +9.0
+Clock slew, TT (ps)     30.3                 35.0
+IR drop, VDD / VSS      0.999% / 1.039%      0.476% / 0.481%
+Power (mW)              79.7                 79.9
+Placed cells            59,585               60,167
+Wire length (um)        563,000              580,004
+Checks failed           gatesim, equiv,      gatesim, structure
+                        rtl, structure, ir,
+                        record
+======================  ===================  ===================
+
+In the first run equiv and rtl failed because the layout and the netlist no
+longer matched: the synthesized netlist of 21:20 had the new multiplier cut
+(after level 4), and 279 of its registers had no partner in the layout of
+lane-a-04. The second run on lane-a-05 proves the routed netlist equal to the
+synthesized one and the synthesized one to the RTL. The record check had no
+row for the lane, and the second run wrote ``runs/signoff.csv`` with
+``--record``.
+
+Failed or not checked
+---------------------
+
+Two checks still fail, and both are listed in ``signoff/pending``:
+
+* ``structure``: ``dn_info[15:12]`` are spare bits of the interface that the
+  lane never reads. An ``[[allow]]`` entry for them belongs to the design's
+  configuration.
+* ``gatesim``: the synthesized and the routed netlist both stop at 0 ns on an
+  assertion of the top's ``lue_total_path`` (``hold_age < SPACING - 1``) in
+  the runs from a random and an all-ones start, before the bench asserts the
+  reset. The runs from seeds 1 and 2 and the RTL bench pass, so the layout is
+  not the cause.
+
+The global route overflow of 455 edges is open, as said above. The IR drop
+passes by 0.13 mV only, with the memories' power as the specification gives
+it. The top was not routed, so the lane's routed views are not yet tried at
+the top, and flat timing across the levels was not run. The RTL of the top
+changed during both sign-off runs, which the lane's gate-level runs read.
