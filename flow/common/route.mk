@@ -5,6 +5,7 @@
 #   make route final LEVEL=lue_lane
 #   make final_views LEVEL=lue_lane
 
+# the Makefile's own first target stays the default goal
 route_default_goal := $(.DEFAULT_GOAL)
 
 FINAL_DIR = $(BUILD)/final
