@@ -45,6 +45,17 @@ module lue_batch_inverter
     output ext_t                query_sum
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     localparam logic [CYCLE_BITS-1:0] LAST_CYCLE = CYCLE_BITS'(FRAME - 1);
     localparam logic [CYCLE_BITS-1:0] WRITE_CYCLE = CYCLE_BITS'(1);
     localparam logic [CYCLE_BITS-1:0] BACKWARD_FIRST = CYCLE_BITS'(BACKWARD_OFFSET);
@@ -692,7 +703,7 @@ module lue_batch_inverter
 
     // A new total needs the waiting slot free, and a new batch must keep the frame phase.
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && checks_armed) begin
             assert (!(forward_done && wait_valid && !backward_start));
             assert (!(start && backward_active && !frame_last));
         end

@@ -34,6 +34,17 @@ module lue_sumcheck (
     output logic                                        clearing
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     import lue_pkg::*;
 
     localparam int ISSUE = (9 + LANE_MULTIPLIERS - 1) / LANE_MULTIPLIERS;
@@ -456,7 +467,7 @@ module lue_sumcheck (
     end
 
     // A macro never gets a read and a write in one cycle.
-    assert property (@(posedge clk) disable iff (rst) (read_request & write_request) == '0);
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) (read_request & write_request) == '0);
 
     // macro ports
     always_comb begin

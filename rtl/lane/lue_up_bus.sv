@@ -29,6 +29,17 @@ module lue_up_bus
     output logic         up_busy
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ROUND_B follows ROUND_A by one cycle
     logic round_b;
 
@@ -94,7 +105,7 @@ module lue_up_bus
 
     // The schedule gives every source its own cycles.
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && checks_armed) begin
             assert ($onehot0({total_valid, inverse_valid, query_sum_valid, round_valid, round_b, final_valid}));
         end
     end

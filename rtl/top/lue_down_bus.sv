@@ -36,6 +36,17 @@ module lue_down_bus
     output logic [255:0] dn_data [4]
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     logic         skid_valid;
     logic         skid_critical;
     logic [2:0]   skid_lane;
@@ -150,10 +161,10 @@ module lue_down_bus
     end
 
     // a beat at its deadline or a batch's first beat is never held back
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) total_valid |-> ~skid_valid);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) (total_valid & beat_valid) |-> ~beat_critical);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_valid |-> ~(skid_critical | (beat_valid & beat_critical)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) total_valid |-> ~skid_valid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (total_valid & beat_valid) |-> ~beat_critical);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) skid_valid |-> ~(skid_critical | (beat_valid & beat_critical)));
     // COUNT deals and batch beats belong to different operations
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(deal_valid & (beat_valid | skid_valid | total_valid)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(deal_valid & (beat_valid | skid_valid | total_valid)));
 
 endmodule

@@ -28,6 +28,17 @@ module lue_egress
     output logic [255:0] out_data
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     typedef struct packed {
         logic         valid;
         logic         query;
@@ -146,9 +157,9 @@ module lue_egress
     end
 
     // at most one beat at each merge
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(pair[0].valid & pair[1].valid));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(stage_1.valid & delay_2.valid));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(pair[0].valid & pair[1].valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(stage_1.valid & delay_2.valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         $onehot0({side_q_valid, stage_2.valid, delay_3[1].valid}));
 
 endmodule

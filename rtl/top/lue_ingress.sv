@@ -66,6 +66,17 @@ module lue_ingress
     output logic [31:0]  batches
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     typedef enum logic [3:0] {
         ST_CLEAR,
         ST_IDLE,
@@ -533,8 +544,8 @@ module lue_ingress
     assign clearing = state == ST_CLEAR;
 
     // a held COUNT beat is released exactly when in_ready said so
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready_q & holding) |-> release_now);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (ready_q & holding) |-> release_now);
     // a beat is never dropped into an underrun of the batch it belongs to
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) underrun |-> ~take_data);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) underrun |-> ~take_data);
 
 endmodule

@@ -38,6 +38,17 @@ module lue_round_sum
     output ext_t         total
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     typedef enum logic [1:0] {
         CHAIN_LOW,
         CHAIN_HIGH,
@@ -285,9 +296,9 @@ module lue_round_sum
         end
 
         // a sum, a total and a FINAL pair never meet on the chain
-        assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
             $onehot0({add_low | add_high, forward, even_total, odd_total, even_final | odd_final}));
-        assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
             (add_low | add_high) |-> (pair_valid[column] & ~(|have_final[ODD:EVEN])));
     end
 

@@ -671,7 +671,18 @@ module lue_top
         .clear_mask    (clear_mask)
     );
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(ingress_message_valid & sum_message_valid));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(ingress_side_valid & sum_side_valid));
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(ingress_message_valid & sum_message_valid));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(ingress_side_valid & sum_side_valid));
 
 endmodule

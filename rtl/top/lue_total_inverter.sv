@@ -17,6 +17,17 @@ module lue_total_inverter
     output ext_t       out_inverse
 );
 
+    // Assertions are judged only once the reset has been seen, because a
+    // random start state holds any value until the reset has acted. The flag
+    // feeds nothing but the assertions.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     localparam int INVERTER_LATENCY = 86;
 
     // Schedule, in slots of one context (two cycles each). The norm products
@@ -384,7 +395,7 @@ module lue_total_inverter
     // A total needs a free context, so totals must be at least 43 cycles
     // apart.
     always_ff @(posedge clk) begin
-        if (!rst && in_valid) begin
+        if (!rst && checks_armed && in_valid) begin
             assert (!busy[next_context]);
         end
     end
