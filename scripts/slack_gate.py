@@ -6,6 +6,7 @@ negative setup or hold slack passes only while signoff/pending has a row
 whose key is flow_setup_LEVEL-REVISION or flow_hold_LEVEL-REVISION.
 """
 import argparse
+import os
 import re
 import sys
 
@@ -22,6 +23,8 @@ def read_slacks(path):
 
 def read_pending(path):
     keys = {}
+    if not os.path.isfile(path):
+        return keys
     with open(path) as pending:
         for line in pending:
             text = line.strip()
