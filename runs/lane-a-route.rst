@@ -139,22 +139,36 @@ synthesized one and the synthesized one to the RTL. The record check had no
 row for the lane, and the second run wrote ``runs/signoff.csv`` with
 ``--record``.
 
+Third run
+---------
+
+A third whole run on the same layout began with ``signoff/pending`` holding
+rows for the two checks that had failed. By then the configuration allowed
+``dn_info[15:12]`` as unread (the down bus defines no field there), and the
+top's inverse path judged its assertions only after the reset. The gate-level
+runs from a random and an all-ones start, which had stopped at 0 ns on such an
+assertion with the synthesized netlist as well as the routed one, now passed,
+and so did every other check. The run still ended in FAIL, on the two pending
+rows under which nothing failed any more:
+
+::
+
+    fail pending/unread_input: nothing fails under the pending row lue_lane:structure:unread_input: remove the row
+    SIGNOFF FAIL lue_lane-a (not signed off): 26 passed; failed: gatesim, structure; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Those rows are gone, and ``signoff/pending`` now lists only the router's
+marker between the two column memories, under a key of the project's own. Its
+figures equal those of the second run, and the record check passed.
+
 Failed or not checked
 ---------------------
 
-Two checks still fail, and both are listed in ``signoff/pending``:
+No whole run was made after the stale rows went, so the lane has no PASS on
+record yet. A short run of the structure check alone could not start, since
+another run of the lane held the sign-off folder.
 
-* ``structure``: ``dn_info[15:12]`` are spare bits of the interface that the
-  lane never reads. An ``[[allow]]`` entry for them belongs to the design's
-  configuration.
-* ``gatesim``: the synthesized and the routed netlist both stop at 0 ns on an
-  assertion of the top's ``lue_total_path`` (``hold_age < SPACING - 1``) in
-  the runs from a random and an all-ones start, before the bench asserts the
-  reset. The runs from seeds 1 and 2 and the RTL bench pass, so the layout is
-  not the cause.
-
-The global route overflow of 455 edges is open, as said above. The IR drop
-passes by 0.13 mV only, with the memories' power as the specification gives
-it. The top was not routed, so the lane's routed views are not yet tried at
-the top, and flat timing across the levels was not run. The RTL of the top
-changed during both sign-off runs, which the lane's gate-level runs read.
+The global route overflow of 455 edges is open, as said above, and so is the
+0.032 um gap between the column memories. The IR drop passes by 0.13 mV only,
+with the memories' power as the specification gives it. The top was not
+routed, so the lane's routed views are not yet tried at the top, and flat
+timing across the levels was not run.
