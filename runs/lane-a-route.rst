@@ -172,3 +172,50 @@ The global route overflow of 455 edges is open, as said above, and so is the
 with the memories' power as the specification gives it. The top was not
 routed, so the lane's routed views are not yet tried at the top, and flat
 timing across the levels was not run.
+
+
+Fourth run: sign-off passed
+---------------------------
+
+After the [[allow]] entry for ``dn_info[15:12]`` (commit c3a637d), the
+assertion guard for random starts (commit 8d96d08) and the removal of the
+stale rows from ``signoff/pending`` (commit c8dd8d9), the whole run on the
+same routed layout passed, with ``signoff run signoff/lue_lane.toml -j 4`` on
+commit 6141988:
+
+::
+
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  lvs          7 of 7 items passed, 236 s
+    PASS  parasitics   3 of 3 items passed, 428 s
+    PASS  electrical   13 of 13 items passed, 428 s
+    PASS  slack        36 of 36 items passed, 430 s
+    PASS  corners      11 of 11 items passed, 430 s
+    PASS  crossings    2 of 2 items passed, 438 s
+    PASS  bench        4 of 4 items passed, 529 s
+    PASS  equiv        6 of 6 items passed, 531 s
+    PASS  routing      6 of 6 items passed, 575 s
+    PASS  exceptions   3 of 3 items passed, 876 s
+    PASS  constrained  19 of 19 items passed, 876 s
+    PASS  clocks       10 of 10 items passed, 876 s
+    PASS  sdc          20 of 20 items passed, 876 s
+    PASS  rtl          6 of 6 items passed, 1287 s
+    PASS  coverage     3 of 3 items passed, 1347 s
+    PASS  gatesim      2 of 2 items passed, 1440 s
+    PASS  macros       15 of 15 items passed, 1470 s
+    PASS  power        3 of 3 items passed, 1553 s
+    PASS  ir           2 of 2 items passed, 1679 s
+    PASS  drc          3 of 3 items passed, 1995 s
+    PASS  mutants      2 of 2 items passed, 2000 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lue_lane-a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: bench_count_queries_per_cycle=8 bench_inverse_interval_cycles=7 ben
+    ch_inverse_latency_cycles=570 bench_cycles=20127 synth_cells=52212 die_area_
+    um2=31622 core_area_um2=31026 cell_area_um2=8902.2 wire_length_um=5.8e+05 po
+    wer_mw=79.871 period_ns=0.901 setup_slack_ns=0.02421 hold_slack_ns=0.009016 
+    timed_endpoints=43048 exceptions=4 excepted_endpoints=0
