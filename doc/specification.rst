@@ -281,35 +281,40 @@ and 0.81 um at the top and bottom:
 * B: (w - 1.728)(h_B - 1.62) = 17,812 / 0.64
 
 The outline is 4w + 3 x 8.016 + 2 x 1.728 wide and 2 h_A + s_A + 1.08 high,
-where s is the spine's height, and its ratio fixes w. The west and east pins
-need a band of about 39 um that both revisions' spines cover, counted from the
-north edge, so s_B = 39 + h_A - h_B. The two outlines differ in height by a
-multiple of 8.64 um, the smallest step on which the M4 and M6 tracks and the
-rows of both revisions line up, so that the side pins keep their tracks.
+where s is the spine's height, and its ratio fixes w. Revision B must give up
+the southern tenth of A's height (44.01 um). The two outlines differ in height
+by a multiple of 8.64 um, the smallest step on which the M4 and M6 tracks and
+the rows of both revisions line up, so that the side pins keep their tracks,
+and the smallest such multiple that covers the tenth is 6 x 8.64 = 51.84 um.
+The B lane at 64% takes 2 x 19.71 um of it and the spine the other 12.42 um.
+
+The west and east pins lie in a band, counted from the north edge, that both
+revisions' spines cover: from the lower edge of A's north row to the lower
+edge of B's spine, which is s_B - (h_A - h_B) = 33.21 um high. The east edge
+has the most pins (422), which take about 13.5 um on M6 and 10.1 um on M4 at
+the tracks' pitch, so the band holds them at more than twice that pitch.
 
 ==================  ==================  ==================
 Figure              Revision A          Revision B
 ==================  ==================  ==================
-Lane                169.248 x 186.84    169.248 x 169.29
-Lane utilization    57.4%               63.4%
-Spine               65.34               57.24
+Lane                169.248 x 186.84    169.248 x 167.13
+Lane utilization    57.4%               64.2%
+Spine               65.34               52.92
 Channel             8.016               8.016
-Outline             704.496 x 440.10    704.496 x 396.90
-Outline ratio       1.601               1.775
-Side pin band       39.69 below 186.84 from the north edge
+Outline             704.496 x 440.10    704.496 x 388.26
+Outline ratio       1.601               1.815
+Side pin band       33.21 below 187.38 from the north edge
 ==================  ==================  ==================
 
-All sizes are in um. In B the outline is 43.20 um lower, which is 9.8% of A's
-height, short of the southern tenth (44.01 um) that the NTT array takes. B's
-outline must therefore come down by one more step of 8.64 um, to 388.26 um,
-which is open.
+All sizes are in um. B's spine is 12.42 um lower than A's, so the top's logic
+has 19% less room there, and its routing along the spine is tighter.
+No west or east pin of the top lies in the southern tenth of either outline.
 
 Inside a lane the eight memories sit along the far edge and the sides with
 their pin edges toward the logic: a column memory and a prefix memory down
 each side (mirrored on the west side), the other two column memories back to
 back in the middle of the far edge, and the two counter banks below them.
-Revision B's shorter lane takes the same placement. No west or east pin of
-the top lies in the southern tenth of the outline.
+Revision B's shorter lane takes the same placement.
 
 Up path along the spine
 -----------------------

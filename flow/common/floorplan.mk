@@ -7,9 +7,9 @@
 
 export LANE_WIDTH = 169.248
 LANE_HEIGHT_a = 186.84
-LANE_HEIGHT_b = 169.29
+LANE_HEIGHT_b = 167.13
 SPINE_a = 65.34
-SPINE_b = 57.24
+SPINE_b = 52.92
 export CHANNEL = 8.016
 export EDGE_X = 1.728
 export EDGE_Y = 0.54
