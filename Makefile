@@ -20,7 +20,10 @@ BUILD := $(ROOT)/build/$(LEVEL)-$(REVISION)
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
 CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
-LANE_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/views
+# The lane's views after its clock tree, and those of the routed lane that the
+# top reads
+EARLY_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/views
+LANE_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/final
 
 include tools/tools.mk
 include flow/common/route.mk
@@ -156,22 +159,22 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 # the arcs the tree's latency.
 VIEW_CORNERS = slow typical fast
 ifeq ($(LEVEL),lue_lane)
-views: $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lue_lane_$(corner).lib) $(LANE_VIEWS)/lue_lane.lef
+views: $(foreach corner,$(VIEW_CORNERS),$(EARLY_VIEWS)/lue_lane_$(corner).lib) $(EARLY_VIEWS)/lue_lane.lef
 else
 views:
 	$(error only the lane is hardened; make views LEVEL=lue_lane)
 endif
 
-$(LANE_VIEWS)/views.sdc: $(SDC)
+$(EARLY_VIEWS)/views.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_VIEWS)/lue_lane.lef: $(RESULTS)/4_cts.odb
+$(EARLY_VIEWS)/lue_lane.lef: $(RESULTS)/4_cts.odb
 	@mkdir -p $(@D)
 	DESIGN_DB=$< VIEW_LEF=$@ $(PNR) $(ROOT)/flow/common/write_lef.tcl
 
-$(LANE_VIEWS)/lue_lane_%.lib: $(RESULTS)/4_cts.odb $(LANE_VIEWS)/views.sdc
-	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEWS)/views.sdc VIEW_LIB=$@ \
+$(EARLY_VIEWS)/lue_lane_%.lib: $(RESULTS)/4_cts.odb $(EARLY_VIEWS)/views.sdc
+	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(EARLY_VIEWS)/views.sdc VIEW_LIB=$@ \
 		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/write_views.tcl
 
 # floorplan and scan targets held against the placed layout
@@ -241,7 +244,7 @@ test-sources:
 test-flow:
 	$(MAKE) place cts views check timing LEVEL=lue_lane REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
-	$(MAKE) route final LEVEL=lue_lane REVISION=a
+	$(MAKE) route final final_views LEVEL=lue_lane REVISION=a
 	python3 scripts/drc_gate.py --name lue_lane-a \
 		--report build/lue_lane-a/reports/asap7/lue_lane/routed/5_route_drc.rpt
 	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
@@ -261,7 +264,7 @@ signoff:
 	@status=0; \
 	$(MAKE) lane route final final_views LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
-	$(MAKE) top route final LEVEL=lue_top REVISION=$(REVISION) LANE_VIEWS=$(ROOT)/build/lue_lane-$(REVISION)/final || status=1; \
+	$(MAKE) top route final LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) STAGE=4_cts || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) STAGE=3_place LANE_STAGE=4_cts || status=1; \

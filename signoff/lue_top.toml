@@ -68,9 +68,9 @@ reason = "the clear mask is held while its request is high, and the core takes i
 
 [[macro]]
 name = "lue_lane"
-lef = "build/lue_lane-$revision/views/lue_lane.lef"
+lef = "build/lue_lane-$revision/final/lue_lane.lef"
 gds = "build/lue_lane-$revision/final/lue_lane.gds"
-lib = { slow = "build/lue_lane-$revision/views/lue_lane_slow.lib", typical = "build/lue_lane-$revision/views/lue_lane_typical.lib", fast = "build/lue_lane-$revision/views/lue_lane_fast.lib" }
+lib = { slow = "build/lue_lane-$revision/final/lue_lane_slow.lib", typical = "build/lue_lane-$revision/final/lue_lane_typical.lib", fast = "build/lue_lane-$revision/final/lue_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

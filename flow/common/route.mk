@@ -9,8 +9,11 @@
 route_default_goal := $(.DEFAULT_GOAL)
 
 FINAL_DIR = $(BUILD)/final
-GRT_PRE_TCL = $(ROOT)/flow/common/route_bank_straps.tcl
-ROUTE_PRE_TCL = $(ROOT)/flow/common/route_pin_access.tcl
+# the counter banks' straps and pin access are the lane's alone
+GRT_PRE_TCL_lue_lane = $(ROOT)/flow/common/route_bank_straps.tcl
+ROUTE_PRE_TCL_lue_lane = $(ROOT)/flow/common/route_pin_access.tcl
+GRT_PRE_TCL = $(GRT_PRE_TCL_$(LEVEL))
+ROUTE_PRE_TCL = $(ROUTE_PRE_TCL_$(LEVEL))
 ROUTE_HOOKS = $(GRT_PRE_TCL) $(ROUTE_PRE_TCL)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION GDS_ALLOW_EMPTY
@@ -53,8 +56,7 @@ $(FINAL_DIR)/$(LEVEL).%: $(ROUTE_RESULTS)/6_final.%
 	cp $< $@
 
 # The lane's views from the routed layout, with extracted wires, one session
-# for each corner. The top reads them with LANE_VIEWS set to the lane's final
-# folder.
+# for each corner. The top reads them from the lane's final folder.
 ROUTED_VIEWS = $(ROOT)/build/lue_lane-$(REVISION)/final
 ROUTED_VIEW_CORNERS = slow typical fast
 
