@@ -3,6 +3,7 @@
 #   make -f tests/gate/Makefile scan LEVEL=lue_top
 #   make -f tests/gate/Makefile equiv-synth equiv-layout LEVEL=lue_lane
 #   make -f tests/gate/Makefile faults
+#   make -f tests/gate/Makefile all LEVEL=lue_lane STAGE=6_final VARIANT=routed
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 THREADS ?= 4
@@ -15,7 +16,11 @@ FLOW_HOME ?= /opt/orfs/flow
 STAGE ?= 3_place
 LANE_STAGE ?= $(STAGE)
 
-flow_results = $(ROOT)/build/$(1)-$(REVISION)/results/asap7/$(1)/base
+# the routed stages lie in the flow variant 'routed'
+VARIANT ?= base
+LANE_VARIANT ?= $(VARIANT)
+
+flow_results = $(ROOT)/build/$(1)-$(REVISION)/results/asap7/$(1)/$(2)
 SYNTH_NETLIST := $(ROOT)/build/$(LEVEL)-$(REVISION)/synth/$(LEVEL).v
 OUT := $(ROOT)/build/gate/$(LEVEL)-$(REVISION)
 LAYOUT_NETLIST := $(OUT)/$(STAGE).v
@@ -55,17 +60,17 @@ netlist: $(LAYOUT_NETLIST)
 
 # A stage saved before the level's last synthesis belongs to an older netlist.
 define layout_netlist
-$(ROOT)/build/gate/$(1)-$(REVISION)/$(2).v: $(call flow_results,$(1))/$(2).odb $(ROOT)/build/$(1)-$(REVISION)/synth/$(1).v
+$(ROOT)/build/gate/$(1)-$(REVISION)/$(2).v: $(call flow_results,$(1),$(3))/$(2).odb $(ROOT)/build/$(1)-$(REVISION)/synth/$(1).v
 	@test ! $$(word 2,$$^) -nt $$< \
 		|| { echo "FAIL: $(2) of $(1) is older than its synthesized netlist, run the flow or pick another STAGE"; exit 1; }
 	@mkdir -p $$(@D)
 	DESIGN_DB=$$< DESIGN_NETLIST=$$@ $$(PNR) $(ROOT)/tests/gate/write_netlist.tcl > $$(@D)/write_netlist.log 2>&1 \
 		|| { tail $$(@D)/write_netlist.log; exit 1; }
 endef
-$(eval $(call layout_netlist,lue_top,$(STAGE)))
-$(eval $(call layout_netlist,lue_lane,$(LANE_STAGE)))
+$(eval $(call layout_netlist,lue_top,$(STAGE),$(VARIANT)))
+$(eval $(call layout_netlist,lue_lane,$(LANE_STAGE),$(LANE_VARIANT)))
 ifneq ($(LANE_STAGE),$(STAGE))
-$(eval $(call layout_netlist,lue_lane,$(STAGE)))
+$(eval $(call layout_netlist,lue_lane,$(STAGE),$(VARIANT)))
 endif
 
 cells: $(CELLS)
