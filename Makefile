@@ -80,7 +80,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt bumps image check grid clean FORCE
 
 all: lane top
 
@@ -187,6 +187,11 @@ check: $(BUILD)/$(LEVEL)_placed.def
 		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }") \
 		$(if $(filter lue_top-b,$(LEVEL)-$(REVISION)),--floorplan-a $(ROOT)/build/lue_top-a/lue_top_floorplan.def)
 
+# Feed points under the top's bumps for sign-off's drop analysis, generated
+# from the floorplan's M9 straps and committed
+bumps: $(BUILD)/lue_top_floorplan.def
+	python3 scripts/bump_sources.py --def $< -o signoff/lue_top_bumps_$(REVISION).toml
+
 # supply nets of the placed layout
 grid: $(RESULTS)/3_place.odb
 	DESIGN_DB=$< GRID_REPORT=$(BUILD)/grid $(PNR) $(ROOT)/flow/common/check_grid.tcl
@@ -203,8 +208,11 @@ timing: $(BUILD)/timing_place.txt
 
 timing_cts: $(BUILD)/timing_cts.txt
 
+timing_grt: $(BUILD)/timing_grt.txt
+
 $(BUILD)/timing_place.txt: $(RESULTS)/3_place.odb
 $(BUILD)/timing_cts.txt: $(RESULTS)/4_cts.odb
+$(BUILD)/timing_grt.txt: $(ROUTE_RESULTS)/5_1_grt.odb
 
 $(BUILD)/timing_%.txt:
 	DESIGN_DB=$< TIMING_STAGE=$* TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' \

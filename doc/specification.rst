@@ -348,7 +348,10 @@ Lanes route on M2 to M6, with their pins on M3 and M5 on the edge toward the
 spine and their supply pins on M6. The top routes on M2 to M7. M7 is the only
 signal layer over the lanes and runs vertically, so horizontal top wiring stays
 in the spine and the channels. M8 and M9 carry power, fed at a regular array of
-bump sites on M9.
+bump sites on M9. Each rail has a bump every 40 um in x and y, and the other
+rail's array is offset by 20 um in both, so the M9 straps (a pair every 20 um)
+carry a bump of their own rail every 40 um along them. For the drop analysis a
+bump is taken as a 16 um pad that feeds the M9 strap under it at three points.
 
 The static drop budget of 2% of the supply on each rail is shared: 0.5% inside
 a lane and 1.5% in the top, because the drops of the two levels add. For the

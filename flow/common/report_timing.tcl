@@ -20,7 +20,11 @@ if { $::env(TIMING_STAGE) ne "place" } {
     set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if { $::env(TIMING_STAGE) eq "grt" } {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 report_units
 report_tns
