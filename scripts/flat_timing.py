@@ -142,7 +142,7 @@ def run_corner(arguments, paths, corner):
         environment = {**common, "FLAT_STEP": "parasitics", "FLAT_TOP_DB": paths["top_db"],
                        "FLAT_TOP_SPEF": top_spef, "RCX_RULES": os.path.join(arguments.platform_dir, "rcx_patterns.rules")}
         if arguments.estimate:
-            top_netlist = os.path.join(out, "lue_top.v")
+            top_netlist = os.path.join(out, f"lue_top_{corner}.v")
             environment.update(FLAT_ESTIMATE="1", PLATFORM_DIR=arguments.platform_dir,
                                FLAT_TOP_NETLIST_OUT=top_netlist)
         run_session(arguments, f"parasitics_{corner}", environment, out)

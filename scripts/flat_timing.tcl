@@ -379,13 +379,22 @@ foreach {mode files} $modes {
     }
     foreach {kind side} {setup max hold min} {
         set inside {}
+        set worst_cells {}
         foreach cells $groups {
             set paths [find_timing_paths -path_delay $side -from $cells -to $cells \
                 -group_path_count 1 -sort_by_slack]
-            lappend inside {*}[path_rows $mode $kind inside $paths]
+            set rows [path_rows $mode $kind inside $paths]
+            if {[llength $rows] && ($worst_cells eq "" || [lindex $rows 0 3] < [lindex [lsort -real -index 3 $inside] 0 3])} {
+                set worst_cells $cells
+            }
+            lappend inside {*}$rows
         }
         foreach row [lrange [lsort -real -index 3 $inside] 0 4] {
             result {*}$row
+        }
+        if {$worst_cells ne ""} {
+            report_checks -path_delay $side -from $worst_cells -to $worst_cells -group_path_count 1 \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
         }
     }
     flush $results
