@@ -42,8 +42,10 @@ put_macro [lindex $prefixes 0] $west $prefix_y MY
 put_macro [lindex $columns 1] $east_column $column_y R0
 put_macro [lindex $prefixes 1] $east_prefix $prefix_y R0
 
-# middle of the far edge, back to back, with the counter banks below
+# Middle of the far edge, back to back, with the counter banks below. The
+# inner column memories abut, because a gap of a fraction of the M5 pitch
+# between their M4 obstructions is a spacing fault that no wire can mend.
 put_macro [lindex $columns 2] $inner_column $column_y R0
-put_macro [lindex $columns 3] [snap_up [expr { $inner_column + $column_width }]] $column_y MY
+put_macro [lindex $columns 3] [expr { $inner_column + $column_width }] $column_y MY
 put_macro [lindex $banks 0] $inner_bank $bank_y R0
 put_macro [lindex $banks 1] [snap_up [expr { $inner_bank + $bank_width }]] $bank_y MY
