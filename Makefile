@@ -80,7 +80,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final bumps image check grid clean FORCE
 
 all: lane top
 
@@ -210,12 +210,16 @@ timing_cts: $(BUILD)/timing_cts.txt
 
 timing_grt: $(BUILD)/timing_grt.txt
 
+timing_final: $(BUILD)/timing_final.txt
+
 $(BUILD)/timing_place.txt: $(RESULTS)/3_place.odb
 $(BUILD)/timing_cts.txt: $(RESULTS)/4_cts.odb
 $(BUILD)/timing_grt.txt: $(ROUTE_RESULTS)/5_1_grt.odb
+$(BUILD)/timing_final.txt: $(ROUTE_RESULTS)/6_final.odb
 
 $(BUILD)/timing_%.txt:
 	DESIGN_DB=$< TIMING_STAGE=$* TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' \
+		TIMING_SPEF=$(ROUTE_RESULTS)/6_final.spef \
 		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/report_timing.tcl > $@ 2>&1 || { tail $@; exit 1; }
 	@grep -E '^(tns|wns|worst slack|cells|flavour)' $@
 
@@ -226,12 +230,16 @@ $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image.log 2>&1
 
 # The test command of CI. Each step fails the run. The flow goes through
-# detailed routing at the lane, which routes, and through placement at the
-# top, which does not yet; negative slack and router violations pass only
-# where signoff/pending lists them, and the last netlist of each level is
+# detailed routing at both levels; negative slack and router violations pass
+# only where signoff/pending lists them, and the last netlist of each level is
 # proved equal to the RTL.
 SIGNOFF ?= signoff
 SOURCE_CHECKS = lock,design,bench,coverage,mutants
+
+# the gate-level checks read the routed netlists and layouts
+FINAL_GATE = STAGE=6_final VARIANT=routed
+FINAL_VT = VT_LANE=$(ROOT)/build/lue_lane-$(REVISION)/final/lue_lane.def \
+	VT_TOP=$(ROOT)/build/lue_top-$(REVISION)/final/lue_top.def
 
 .PHONY: test test-units test-sources test-flow
 
@@ -252,16 +260,21 @@ test-sources:
 test-flow:
 	$(MAKE) place cts views check timing LEVEL=lue_lane REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
-	$(MAKE) route final final_views LEVEL=lue_lane REVISION=a
+	$(MAKE) route final final_views timing_final LEVEL=lue_lane REVISION=a
 	python3 scripts/drc_gate.py --name lue_lane-a \
 		--report build/lue_lane-a/reports/asap7/lue_lane/routed/5_route_drc.rpt
+	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_final.txt --name lue_lane-a-routed
 	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
 	$(MAKE) place check timing LEVEL=lue_top REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_place.txt --name lue_top-a
 	$(SIGNOFF) run signoff/lue_top.toml --early build/lue_top-a/lue_top_placed.def -j $(THREADS)
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a STAGE=4_cts
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a STAGE=3_place LANE_STAGE=4_cts
-	$(MAKE) -f tests/gate/Makefile vt REVISION=a
+	$(MAKE) cts route final timing_final LEVEL=lue_top REVISION=a
+	python3 scripts/drc_gate.py --name lue_top-a \
+		--report build/lue_top-a/reports/asap7/lue_top/routed/5_route_drc.rpt
+	python3 scripts/slack_gate.py --report build/lue_top-a/timing_final.txt --name lue_top-a-routed
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a $(FINAL_GATE)
+	$(MAKE) -f tests/gate/Makefile vt REVISION=a $(FINAL_VT)
 
 # Every level from its sources to GDS, then the sign-off command and the
 # project's own gate-level checks. A failing level does not stop the next
@@ -272,11 +285,11 @@ signoff:
 	@status=0; \
 	$(MAKE) lane route final final_views LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
-	$(MAKE) top route final LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(MAKE) top cts route final LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) STAGE=4_cts || status=1; \
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) STAGE=3_place LANE_STAGE=4_cts || status=1; \
-	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
+	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \
 	exit $$status
 
 # The hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and the

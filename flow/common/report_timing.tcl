@@ -20,7 +20,9 @@ if { $::env(TIMING_STAGE) ne "place" } {
     set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if { $::env(TIMING_STAGE) eq "grt" } {
+if { $::env(TIMING_STAGE) eq "final" } {
+    read_spef $::env(TIMING_SPEF)
+} elseif { $::env(TIMING_STAGE) eq "grt" } {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
