@@ -263,6 +263,15 @@ def summarize(all_results, dry_run):
     sections.append("Inside the lanes and clock reference (ps)\n\n" + format_table(
         ["mode", "corner", "check", "lane flat", "lane alone", "diff", "clk mean flat", "clk mean views"], rows))
 
+    rows = []
+    for corner, results in all_results.items():
+        flat = results["netlist"]
+        top = float(flat[("func", "clk", "arrival_top")])
+        lanes = [float(flat[("func", "clk", f"arrival_u_lane_{lane}")]) for lane in range(8)]
+        rows.append([corner, f"{top:.1f}"] + [f"{value - top:+.1f}" for value in lanes])
+    sections.append("Mean arrival of clk at the top's registers, and at each lane's registers against it (ps)\n\n"
+                    + format_table(["corner", "top"] + [f"lane {lane}" for lane in range(8)], rows))
+
     lines = []
     for corner, results in all_results.items():
         for mode in MODES:

@@ -301,6 +301,23 @@ foreach {mode files} $modes {
         result $mode $name mean_arrival [format %.1f [mean_clock_arrival $name]]
     }
 
+    # Mean arrival of clk at the top's own registers and at each lane's,
+    # midway between early and late, which shows how well the top's tree
+    # meets the lanes' registers.
+    set sums {}
+    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+        set group top
+        regexp {^(u_lane_[0-7])/} [get_full_name $pin] -> group
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {[string is double -strict $late] && [string is double -strict $early]} {
+            dict lappend sums $group [expr {($late + $early) / 2.0}]
+        }
+    }
+    dict for {group arrivals} $sums {
+        result $mode clk arrival_$group [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    }
+
     # totals
     foreach {kind side} {setup max hold min} {
         set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
