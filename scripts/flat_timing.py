@@ -15,12 +15,14 @@ SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 MODES = ("func", "shift")
 
-# Messages that may stand between the lines of an SDC file. Anything else
-# there (an unknown object, a command that did not run) fails the session.
-ALLOWED_SDC_MESSAGES = {
+# Messages that may stand between the lines of an SDC file or among the
+# parasitics. Anything else there (an unknown object, a command that did not
+# run, a SPEF net or pin that the netlist lacks) fails the session.
+ALLOWED_MESSAGES = {
     # case analysis reaching tied pins of a lane's view, which has no logic
     # behind the pin to switch
-    "STA-3793",
+    "constraints": {"STA-3793"},
+    "parasitics": set(),
 }
 
 
@@ -88,19 +90,17 @@ def for_corner(pattern, corner):
     return pattern.replace("{corner}", corner).replace("{CORNER}", CORNER_TAGS[corner])
 
 
-def check_sdc_messages(log_text, name):
-    inside = False
+def check_messages(log_text, name):
+    section = None
     for line in log_text.splitlines():
-        if line.startswith("flat: constraints of") and line.endswith("begin"):
-            inside = True
-        elif line.startswith("flat: constraints of") and line.endswith("end"):
-            inside = False
-        elif inside:
+        marker = re.match(r"flat: (constraints|parasitics) of \S+ (begin|end)$", line)
+        if marker:
+            section = marker.group(1) if marker.group(2) == "begin" else None
+        elif section:
             found = re.search(r"\[(WARNING|ERROR) ([A-Z]+-\d+)\]", line)
-            if found and found.group(2) not in ALLOWED_SDC_MESSAGES:
-                raise Failure(f"{name}: constraints not read cleanly: {line.strip()[:200]}")
-            if found is None and re.match(r"(Error|Warning)\b", line):
-                raise Failure(f"{name}: constraints not read cleanly: {line.strip()[:200]}")
+            if (found and found.group(2) not in ALLOWED_MESSAGES[section]) or \
+                    (found is None and re.match(r"(Error|Warning)\b", line)):
+                raise Failure(f"{name}: {section} not read cleanly: {line.strip()[:200]}")
 
 
 def run_session(arguments, name, environment, out):
@@ -124,7 +124,7 @@ def run_session(arguments, name, environment, out):
     if environment["FLAT_STEP"] == "timing":
         if "flat: done" not in text:
             raise Failure(f"{name}: the session ended before its last report, log {log_path}")
-        check_sdc_messages(text, name)
+        check_messages(text, name)
     print(f"{name}: {time.time() - started:.0f} s", flush=True)
     return text
 

@@ -211,12 +211,14 @@ proc load_design {} {
         fail "$unlinked instances are not linked to a library cell"
     }
 
+    puts "flat: parasitics of [current_mode] begin"
     read_spef $::spef
     if {$::lanes eq "netlist"} {
         foreach instance $::lane_instances {
             read_spef -path $instance $::lane_spef
         }
     }
+    puts "flat: parasitics of [current_mode] end"
     check_annotation
 }
 
@@ -226,12 +228,19 @@ proc check_annotation {} {
     with_output_to_variable report { report_parasitic_annotation -report_unannotated }
     set unannotated 0
     set partial 0
-    regexp {Found ([0-9]+) unannotated drivers} $report -> unannotated
-    regexp {Found ([0-9]+) partially unannotated drivers} $report -> partial
     set loaded 0
+    set section ""
     foreach line [split $report \n] {
         set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} {
+        if {[regexp {^Found ([0-9]+) unannotated drivers} $name -> unannotated]} {
+            set section unannotated
+            continue
+        }
+        if {[regexp {^Found ([0-9]+) partially unannotated drivers} $name -> partial]} {
+            set section partial
+            continue
+        }
+        if {$name eq "" || $section ne "unannotated"} {
             continue
         }
         set pin [get_pins -quiet $name]
