@@ -338,8 +338,15 @@ About 550 wires cross each column boundary for the up path, against more
 than 2,000 at the middle of the spine when every lane's bus ran to central
 registers.
 
-The challenge passes two registers, one at the east edge and one beside the
-down bus, so its broadcast to the lanes comes a cycle after the capture.
+The challenge passes two registers, one at the east edge and one on the way
+west, so its broadcast to the lanes comes a cycle after the capture. The
+capture registers are held by the east pins. The second register is written
+in the cycle that ``taken`` rises, and the sumcheck sequencer offers the
+CHALLENGE message from the next cycle on, so the down bus never takes the
+register's value in the cycle after it changes. Its path through the down bus's
+shared mux, which sits at the west end beside the ingress, to the column
+registers is therefore a two-cycle path. An assertion in the top checks the
+condition on every message that the sequencer sends.
 
 Routing and power
 -----------------

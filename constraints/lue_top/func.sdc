@@ -51,6 +51,12 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$core -max 10 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
 
+# The challenge's second register is written at least a cycle before the down
+# bus takes it as message data (an assertion in the top checks this), so its
+# path through the shared mux to the column registers has two cycles.
+set_multicycle_path 2 -setup -from [get_cells {u_challenge.challenge*}] -to [get_cells {u_down_bus.dn_data*}]
+set_multicycle_path 1 -hold -from [get_cells {u_challenge.challenge*}] -to [get_cells {u_down_bus.dn_data*}]
+
 # The reset pins are asynchronous and each feeds only its own synchronizer.
 set_max_delay 901 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]

@@ -54,3 +54,35 @@ foreach row_y [list $north_y $south_y] {
     blockage $block $dbu 0 $row_y $::env(EDGE_X) [expr { $row_y + $lane_height }] 1
     blockage $block $dbu $east_edge $row_y $width [expr { $row_y + $lane_height }] 1
 }
+
+# Challenge capture at the east pins. Left free, placement put the capture
+# registers about 300 um west of their pins, between the pins and the second
+# stage, and the input's 450 ps budget ran out at global route. A region
+# holds them by the pins. The second stage stays free, since its path through
+# the down bus's shared mux has two cycles.
+proc hold_in_region { block dbu name x1 y1 x2 y2 patterns minimum } {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
+        [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if { [string match $pattern [$inst getName]] } {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if { $members < $minimum } {
+        error "top: only $members cells found for region $name"
+    }
+    puts "region $name: $members cells from x $x1 to $x2"
+}
+
+set spine_south [expr { $south_y + $lane_height }]
+set east_end [expr { $width - $::env(EDGE_X) }]
+hold_in_region $block $dbu challenge_capture [expr { $east_end - 24.0 }] $spine_south $east_end $north_y \
+    {u_challenge.captured* u_challenge.waiting* u_challenge.error* u_challenge.taken_edge*} 128

@@ -685,4 +685,10 @@ module lue_top
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(ingress_message_valid & sum_message_valid));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ~(ingress_side_valid & sum_side_valid));
 
+    // The challenge's second register is written at least a cycle before the
+    // down bus takes it as message data. The constraints give its path to the
+    // down bus registers two cycles on this, because it crosses the spine twice.
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+        (message_taken & ~ingress_message_valid) |-> $stable(challenge));
+
 endmodule
