@@ -252,6 +252,7 @@ test-units:
 	$(MAKE) -C tests/unit/top all
 	$(MAKE) -C tests/unit/top_arith all
 	python3 -m pytest -q -c tests/model/pytest.ini tests/model
+	$(MAKE) -f tests/assert_fail/Makefile
 
 test-sources:
 	$(SIGNOFF) run signoff/lue_lane.toml --only $(SOURCE_CHECKS) -j $(THREADS)

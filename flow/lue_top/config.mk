@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(LANE_VIEWS)/lue_lane_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/lue_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_VIEWS)/lue_lane_fast.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/lue_lane.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Outline. Revision B gives the southern tenth of A's height to the NTT array,
@@ -61,9 +62,15 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
+# Detailed routing took about 12 ps from the setup slack of the global route
+# (top-a-11), so repair keeps 20 ps in hand up to there.
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree, with repair after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# final report, with resistance on the supply layers
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/lue_top/final_report.tcl
