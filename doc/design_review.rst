@@ -170,3 +170,14 @@ Later findings
      - moderate
      - M stays at 4; the cell count is listed against the estimate.
      - trial synthesis record (``runs/sizing.rst``)
+   * - L4
+     - The challenge enters at the east end of the spine and reaches the
+       column registers through the down bus's shared mux at the west end,
+       so its second register's path crosses the spine twice in one cycle
+       (-165 ps after global route).
+     - serious
+     - The register is written a cycle before the sequencer offers the
+       CHALLENGE message, so that path has two cycles. The capture registers
+       are held by the east pins.
+     - assertion in the top on every sequencer message, seen to fail on a
+       late register (``tests/assert_fail``); top-a-11 meets at global route

@@ -202,11 +202,67 @@ The worst path after global route runs from ``u_ingress.beat_valid`` to
 ``u_down_bus.dn_data[214]`` (-23.0 ps), the ingress valid fanning out to the
 down bus data registers across the spine.
 
+Routed top
+----------
+
+The next runs read the routed lane's views, each corner's written in a
+session of its own, instead of the views after the lane's clock tree. With
+them the tree's latency runs from 315 ps at the lanes' clock pins, behind
+which each lane adds its own insertion delay, to 547 ps at the top's latest
+registers.
+
+=========  ==============================================  ============  ===========
+Run        Change                                          Global route  Overflow
+=========  ==============================================  ============  ===========
+top-a-08   routed lane views, capture registers held by    -184.0 ps     3,249 edges
+           the east pins
+top-a-09   message data selected at each column (RTL)      -115.5 ps     2,497 edges
+top-a-10   second challenge register held by the mux       failed        GRT-0232
+top-a-11   two-cycle path from the second register         +2.7 ps       1,631 edges
+=========  ==============================================  ============  ===========
+
+The region by the east pins cured the input, but the path from the second
+challenge register then crossed the spine twice in one cycle. Placement put
+the register at x = 563 um, between the capture registers and the down bus,
+whose shared mux sits at x = 135 um beside the ingress and the inverter,
+and the column registers take the mux's output up to x = 502 um:
+
+::
+
+    645.9  u_challenge.challenge[17]$_DFFE_PP_/CLK
+   1241.4  _123909_/Y (NAND2x2_ASAP7_75t_SL)       mux, x = 135
+   1632.3  u_down_bus.dn_data[17]$_DFF_P_/D        x = 502
+            -165.4   slack (VIOLATED)
+
+Selecting the message data at each column's register did not help, because
+synthesis shares the four columns' equal logic, and that RTL change was taken
+back. Holding the second register beside the mux in a 100 um region packed the
+west end so tightly that global routing gave up (146% of what detailed
+routing can fill near (265, 243) um). The register is written a cycle before
+the sequencer offers the CHALLENGE message, so its path to the column
+registers has two cycles, which an assertion in the top checks on every
+message of the sequencer. With that exception, top-a-11 met at global route
+and routed with no router violation and no antenna fault in about a minute:
+
+::
+
+    [INFO GRT-9010] 1631 gcell edges exceed the adjusted capacity by 1733 tracks; all have free tracks.
+    [INFO ANT-0002] Found 0 net violations.
+    PASS router DRC lue_top-a: no violation
+
+At the final layout, with the flow's own extraction at the slow corner, seven
+endpoints in the last rounds' operand words miss by up to 9.4 ps
+(``u_final_rounds.m_word[3][2][1]``), where global route had 2.7 ps to spare.
+Hold is met with 27.6 ps. The cell area is 267,677 um2 (87% of the core with
+the lanes), 101,025 cells of the top's own. The final report first stopped on
+the supply layers' missing resistance (PSM-0021) and the stream merge on the
+lane's missing GDS, and both were mended in the flow.
+
 Not checked
 -----------
 
-Detailed routing, DRC and the IR drop of the M5 to M9 grid were not run. The
-flow's own constraints also bound the path from ``rst_ring_n`` through the
+Before top-a-11, detailed routing, DRC and the IR drop of the M5 to M9 grid
+were not run. The flow's own constraints also bound the path from ``rst_ring_n`` through the
 test bypass of the ring's reset to ``ring_out_valid`` at 901 ps against a 4 ns
 output delay, which cannot be met, and repair spends its effort there. In the
 functional mode that path is cut by ``test_mode`` = 0.
