@@ -16,12 +16,18 @@ The script runs in the router (``$(PNR)``, see ``tools/``):
 
     python3 scripts/flat_timing.py --revision a --pnr "$(PNR)"
 
-It writes to ``build/flat/a/`` one log, one table of results (``.tsv``) and
-one path report for each mode (``.rpt``) a session, and ``summary.txt``,
-which it also prints.
+It writes to ``build/flat/a/`` a log, a table of results (``.tsv``) and a
+path report for each mode (``.rpt``) for every session, and ``summary.txt``,
+which it also prints. Both corners took about two minutes side by side
+(``--jobs 2``, two threads each), of which each flat session took 77 s.
 
 Inputs
 ------
+
+The run below timed the routed top of 01:37 (``routed/6_final.odb``) and the routed
+lane of 01:17. Both were copied to ``build/flat/inputs-a/`` with their SHA-1
+sums before the run, since the top was routed again while the first attempt
+ran, and the run read the copies.
 
 =================  ==============================================================
 Input              Source
@@ -48,10 +54,11 @@ differ only in how the lane is modelled. The sign-off run's lane parasitics
 carry via resistances that the views do not, and are not used. The top is
 extracted by the script with the kit's rules and the same settings as the
 lane's files: an extraction of the routed lane by the same step gave a file
-of exactly the size of ``lue_lane_slow.spef`` (94,566,859 bytes). The kit
-has one set of extraction rules, so the wires are the same at both corners.
-Each corner still extracts its own file, and a file named for the other
-corner is refused.
+of exactly the size of ``lue_lane_slow.spef``. The kit has one set of
+extraction rules, so the wires are the same at both corners, and the two top
+files differ only in a few hundred coupling values in the fifth digit. Each
+corner still extracts its own file, and a file named for the other corner is
+refused.
 
 A session fails, and the run with it, on any of these:
 
@@ -67,32 +74,210 @@ A session fails, and the run with it, on any of these:
 * a non-zero exit, a session that stops before its last report, or one that
   takes longer than 30 minutes.
 
-Dry run
--------
-
-The top was not routed yet, so the script was first run on the global route
-of 01:04 (``routed/5_1_grt.odb``), with the estimated wires of that stage
-and a netlist written from the same database. This is a dry run of the
-script, and its figures are not the block's:
+In the flat run 968 of 649,511 nets' drivers had no wires, and none of them
+drives anything (unused memory read bits and adder carries):
 
 ::
 
-    python3 scripts/flat_timing.py --revision a --estimate \
-        --top-db build/lue_top-a/results/asap7/lue_top/routed/5_1_grt.odb \
-        --out build/flat/dry-a-grt --jobs 2 --pnr "..."
+    flat: annotation 968 unannotated drivers, 0 of them with loads, 0 partial, 649511 nets
 
-Each flat session took about a minute for 205,510 endpoints, the others a
-few seconds. Every driven net was annotated (976 drivers without wires, all
-outputs that drive nothing, such as unused memory bits and adder carries).
+Results
+-------
+
+Slacks are in ps. "Failing" counts the endpoints that miss setup or hold.
 
 =====  ======  =========  =========  ========  ========  =======  =========
 Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Failing  Endpoints
 =====  ======  =========  =========  ========  ========  =======  =========
-func   SS      -165.4     -24,452    21.6      0         593      205,510
-shift  SS      -4,065.4   -4,065     21.6      0         1        205,493
-func   FF      147.2      0          9.6       0         0        205,510
-shift  FF      -3,703.4   -3,703     9.6       0         1        205,493
+func   SS      +5.3       0          +21.7     0         0        205,501
+shift  SS      -3,879.5   -3,879.5   +21.7     0         1        205,484
+func   FF      +190.1     0          +4.5      0         0        205,501
+shift  FF      -3,584.1   -3,584.1   +4.5      0         1        205,484
 =====  ======  =========  =========  ========  ========  =======  =========
 
-Slacks are in ps. Setup at SS follows the estimated wires of the global
-route, and the shift figure is the reset path described below.
+The functional mode meets at both corners when the lanes are timed whole.
+The worst setup path at SS is the ingress port into the ready register
+(``in_data[10]`` to ``u_ingress.ready_q``), and the worst hold at SS lies
+inside the lanes, the same path in all eight. The one failure in shift is a
+fault of the shift constraints, described below.
+
+Flat against the lanes' views
+-----------------------------
+
+The table compares the worst slack of the flat run with that of the same top
+timed with the lanes' views. "Top" runs between the top's own registers,
+"into" from a top register through a lane's inputs, and "out of" through a
+lane's outputs to a top register. Ports are left out of these three groups.
+A positive difference means the flat run has more slack.
+
+====  ======  =====  ==============  ==========  =============  =============
+Mode  Corner  Check  Block           Top         Into a lane    Out of a lane
+====  ======  =====  ==============  ==========  =============  =============
+func  SS      setup  +5.3 / +4.6     +7.1 / 0    +103.5 / -0.7  +66.1 / +4.8
+func  SS      hold   +21.7 / -1.2    +22.9 / 0   +159.1 / +1.2  +92.7 / -1.9
+func  FF      setup  +190.1 / -10.5  +368.9 / 0  +459.1 / -0.3  +448.2 / +1.4
+func  FF      hold   +4.5 / 0        +4.5 / 0    +64.7 / +0.9   +38.3 / -0.9
+====  ======  =====  ==============  ==========  =============  =============
+
+Each cell gives the flat slack and its difference to the run with views.
+The shift mode gives the same hold figures and the same setup differences,
+but for paths into the lanes (see below).
+
+**Paths across a lane's edge.** The views agree with the flat timing to
+within 5 ps at both corners. The largest difference is on the up bus at SS,
+where the view's clock-to-output arc is 4.8 ps pessimistic. Hold out of a
+lane is 1.9 ps worse flat than the view gives at SS and 0.9 ps at FF, which
+the 8 ps hold uncertainty covers. The views were written from
+``views.sdc``, which leaves out ``set_driving_cell``, and the 25 ps that
+the clock port's driving cell adds to every arc of a view written with it
+does not appear here.
+
+**Port paths.** The block's worst figures differ where a port path is worst,
+because the port budgets count from the mean clock arrival at the registers
+that the session sees. Linked flat, the lanes' 80,000 or so registers take part,
+and their clock is a little later than the top's, so the reference moves by
+7.8 ps at SS (514.8 against 507.0) and 9.9 ps at FF (322.2 against 312.3).
+Every input path loses that much setup and every output path gains it.
+Sign-off counts from the top's registers alone, as the run with views does.
+Hold at SS differs for another reason: the worst hold lies inside the
+lanes, which the views do not show.
+
+**Shift, into the lanes.** In shift, ``test_mode`` takes the lanes' reset
+past its register, and the flat run times the paths from ``lane_rst_q``
+through that bypass to the lanes' up bus registers (8,643.6 ps of slack at
+SS). The views were written in the functional mode and know no such path.
+The slack is large, but a view of the shift mode would be needed to time it
+at the top.
+
+Inside the lanes
+----------------
+
+The worst paths between two registers of one lane were compared with the
+lane alone, timed with its own constraints and the same parasitics:
+
+======  =====  ==========  ==========  ==========
+Corner  Check  Flat        Alone       Difference
+======  =====  ==========  ==========  ==========
+SS      setup  +15.7       +15.7       0
+SS      hold   +21.7       +21.7       0
+FF      setup  +280.4      +269.4      +11.0
+FF      hold   +8.9        +8.9        0
+======  =====  ==========  ==========  ==========
+
+Hold inside a lane is the same flat as alone, to 0.1 ps, in all eight lanes
+at both corners. We do not see the 4 to 6 ps that a flat run was reported to
+lose inside a block elsewhere. The clock pin's slew differs (24.3 ps from
+the top's leaf buffer against about 40 ps from the driving cell of the
+lane's constraints), but the lane's first buffer sets the same slew in both
+cases, and the common part of the clock path, the top's tree included, is
+given back as reconvergence pessimism:
+
+::
+
+    flat    24.3   54.7  279.9 ^ clkbuf_leaf_1_clk/Y (BUFx12_ASAP7_75t_L)
+            43.1   47.2  327.1 ^ u_lane_0/clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+                  -50.8  503.6   clock reconvergence pessimism
+                           21.7   slack (MET)
+    alone   43.4   46.8   58.7 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+                  -18.2  235.2   clock reconvergence pessimism
+                           21.7   slack (MET)
+
+The 11 ps of setup at FF is an error of the flat run, not a margin. The
+worst path starts at a column memory's read data, and the lane's
+constraints derate the memories by 10% (``-cell_delay 1.10``), since the kit
+has one view of them for all corners. The top's constraints have only the
+block-wide 5%, so the flat run times the lanes' memories 5% fast:
+
+::
+
+    flat    228.9  580.2 v u_lane_0/u_sumcheck.g_column[0].u_ram.u_macro/rd_out[45] (fakeram_256x128)
+    alone   239.8  390.2 v u_sumcheck.g_column[0].u_ram.u_macro/rd_out[45] (fakeram_256x128)
+
+The same holds for hold from and to the memories, where the lane takes
+0.90 early. The top's constraints should carry the memory derates too, so
+that a flat run times the memories as the lane does.
+
+Clock arrival at the lanes' registers
+-------------------------------------
+
+The top's tree is balanced against the registers inside the lanes, from the
+insertion delay of the lane's views (review finding 4). Flat, the mean
+arrival of ``clk`` at each lane's registers, midway between early and late,
+lies against the top's registers as follows:
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Corner  Top    0      1      2      3      4      5      6      7
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+SS      507.0  +10.4  +10.7  +6.7   +6.8   +3.0   +6.5   +15.9  +15.6
+FF      312.3  +13.5  +13.9  +10.1  +10.4  +5.7   +6.9   +17.7  +17.6
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Every lane's registers are clocked 3 to 18 ps after the top's, the east lanes
+6 and 7 the latest. That is what moves the port reference above, and it costs
+the paths into the lanes nothing, since they have more than 100 ps of setup.
+Out of the lanes it is taken from hold, where 38 ps remain at FF.
+
+Shift constraints
+-----------------
+
+Both runs fail the shift mode by the same amount, so the fault lies in the
+constraints, not in the lanes. ``shift.sdc`` gives ``rst_n`` 4 ns of input
+delay on ``clk``, and the bound of one core period on crossings from
+``clk`` to ``clk_ring`` then also takes the port's path to the core reset's
+synchronizer in the ring domain:
+
+::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_ring_crossing.u_core_rst_sync.meta$_DFF_P_
+                         4000.0 4569.4 v input external delay
+                           901.0  901.0   max_delay
+                                -3879.5   slack (VIOLATED)
+
+The functional constraints have their own bound on the reset pins. The shift
+constraints need the same, or the crossing bound must leave the ports out.
+
+Failures shown
+--------------
+
+The script was run at SS on the copied inputs with three bad lane parasitics
+files. Each stopped the run with exit code 1 and no summary:
+
+::
+
+    --lane-spef build/flat/inputs-a/missing/lue_lane_{corner}.spef
+    flat timing FAILED: missing file /work/main/build/flat/inputs-a/missing/lue_lane_slow.spef
+
+    --lane-spef build/flat/inputs-a/lue_lane_fast.spef
+    flat timing FAILED: netlist_slow: /work/main/build/flat/inputs-a/lue_lane_fast.spef is named for corner fast, not slow
+
+    --lane-spef build/flat/a/lue_top_{corner}.spef
+    flat timing FAILED: netlist_slow: /work/main/build/flat/a/lue_top_slow.spef describes design 'lue_top', not lue_lane
+
+On the dry run, a lane file cut to 30,000 of its nets, a constraint with a
+misspelt port and one with a misspelt command, a lane netlist without the
+lane, and a time-out of 10 s each failed the run in the same way.
+
+Dry run
+-------
+
+Before the top was routed, the script was tried on the global route of 01:04
+(``--estimate --top-db .../routed/5_1_grt.odb``), with the estimated wires
+of that stage and a netlist written from the same database. Setup at SS was
+-165.4 ps on those estimates, and the other comparisons came out as above to
+within a few ps. The lanes' registers were then clocked 13 to 60 ps before
+the top's at SS, which the layout of 01:37 no longer shows.
+
+Not run
+-------
+
+* The typical corner.
+* Couplings are taken as capacitance to ground, so crosstalk is not
+  timed.
+* Recovery, removal and pulse width were not reported separately. The
+  resets are synchronous, so no recovery check arises.
+* Slew, capacitance and fanout limits across the lanes' edges were not
+  checked.
+* The figures were not compared with the top's sign-off timing, for which
+  no run on this layout existed yet. The top's parasitics here have no via
+  resistances, so sign-off's will differ by a few ps.
