@@ -24,10 +24,10 @@ which it also prints. Both corners took about two minutes side by side
 Inputs
 ------
 
-The run below timed the routed top of 01:37 (``routed/6_final.odb``) and the routed
-lane of 01:17. Both were copied to ``build/flat/inputs-a/`` with their SHA-1
-sums before the run, since the top was routed again while the first attempt
-ran, and the run read the copies.
+The run below timed the routed top of 01:37 (``routed/6_final.odb``) and the
+routed lane of 01:17. Both were copied to ``build/flat/inputs-a/`` with
+their SHA-1 sums before the run, since the top was routed again while the
+first attempt ran, and the run read the copies.
 
 =================  ==============================================================
 Input              Source
@@ -134,12 +134,12 @@ does not appear here.
 
 **Port paths.** The block's worst figures differ where a port path is worst,
 because the port budgets count from the mean clock arrival at the registers
-that the session sees. Linked flat, the lanes' 80,000 or so registers take part,
-and their clock is a little later than the top's, so the reference moves by
-7.8 ps at SS (514.8 against 507.0) and 9.9 ps at FF (322.2 against 312.3).
-Every input path loses that much setup and every output path gains it.
-Sign-off counts from the top's registers alone, as the run with views does.
-Hold at SS differs for another reason: the worst hold lies inside the
+that the session sees. Linked flat, the lanes' 80,000 or so registers take
+part, and their clock is a little later than the top's, so the reference
+moves by 7.8 ps at SS (514.8 against 507.0) and 9.9 ps at FF (322.2 against
+312.3). Every input path loses that much setup and every output path gains
+it. Sign-off counts from the top's registers alone, as the run with views
+does. Hold at SS differs for another reason: the worst hold lies inside the
 lanes, which the views do not show.
 
 **Shift, into the lanes.** In shift, ``test_mode`` takes the lanes' reset
