@@ -74,12 +74,12 @@ A session fails, and the run with it, on any of these:
 * a non-zero exit, a session that stops before its last report, or one that
   takes longer than 30 minutes.
 
-In the flat run 968 of 649,511 nets' drivers had no wires, and none of them
+In the flat run 967 of 651,727 nets' drivers had no wires, and none of them
 drives anything (unused memory read bits and adder carries):
 
 ::
 
-    flat: annotation 968 unannotated drivers, 0 of them with loads, 0 partial, 649511 nets
+    flat: annotation 967 unannotated drivers, 0 of them with loads, 0 partial, 651727 nets
 
 Results
 -------

@@ -243,9 +243,15 @@ proc check_annotation {} {
         if {$name eq "" || $section ne "unannotated"} {
             continue
         }
+        # A name that can't be found again counts as a driven net.
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
             set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
+            incr loaded
+            puts "flat: no parasitics on $name, which is not found again"
+            continue
         }
         set net [get_nets -quiet -of_objects $pin]
         if {![llength $net]} {
