@@ -80,7 +80,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing bumps image check grid clean FORCE
 
 all: lane top
 
@@ -186,6 +186,11 @@ check: $(BUILD)/$(LEVEL)_placed.def
 		--max-layer $(MAX_ROUTING_LAYER) --power-pins $(POWER_PIN_LAYER) \
 		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }") \
 		$(if $(filter lue_top-b,$(LEVEL)-$(REVISION)),--floorplan-a $(ROOT)/build/lue_top-a/lue_top_floorplan.def)
+
+# Flat timing across the levels: the routed top with each lane's netlist and
+# extracted wires, against the top timed with the lane's views
+flat_timing: $(ROOT)/build/lue_top-$(REVISION)/final/lue_top.v
+	python3 scripts/flat_timing.py --revision $(REVISION) --pnr '$(PNR)'
 
 # Feed points under the top's bumps for sign-off's drop analysis, generated
 # from the floorplan's M9 straps and committed

@@ -13,6 +13,7 @@ OUTLINE_RATIO = 1.6
 OUTLINE_TOLERANCE = 0.02
 MAX_CHANNEL = 12.0
 MAX_CHAIN = 2500
+HEIGHT_STEP = 8.64
 SOUTHERN_SHARE = 0.1
 LANE_MACROS = {"fakeram_256x128": 4, "fakeram7_64x256": 2, "fakeregfile_128x64": 2}
 LANE_LAYERS = {"signal": "M6", "power": "M6"}
@@ -364,9 +365,15 @@ def check_top(layout, report, args, sizes):
         report.check(abs(ratio - OUTLINE_RATIO) / OUTLINE_RATIO <= OUTLINE_TOLERANCE,
                      "outline %.2f x %.2f um is %.3f:1 (target %.1f:1)" % (layout.width, layout.height, ratio, OUTLINE_RATIO))
     else:
+        # B gives up at least the southern tenth, in whole steps of 8.64 um
+        # so that the side pins keep their tracks, and no step more
         share = 1.0 - layout.height / height_a
-        report.check(abs(share - SOUTHERN_SHARE) <= 0.01,
-                     "outline %.2f x %.2f um gives up %.1f%% of A's height" % (layout.width, layout.height, 100 * share))
+        drop = height_a - layout.height
+        steps = drop / HEIGHT_STEP
+        report.check(share >= SOUTHERN_SHARE and abs(steps - round(steps)) < 1e-3
+                     and drop - HEIGHT_STEP < SOUTHERN_SHARE * height_a,
+                     "outline %.2f x %.2f um gives up %.2f um (%.1f%%) of A's height, %.3f steps of %.2f um"
+                     % (layout.width, layout.height, drop, 100 * share, steps, HEIGHT_STEP))
     value, cells, macros = utilization(layout, sizes)
     print("note  utilization %.1f%% (cells %.0f um2, lanes %.0f um2)" % (value, cells, macros))
 
