@@ -6,8 +6,8 @@ run. Slacks are the functional mode at the slow corner (SS, 0.63 V, 100 C),
 with 5% derates, 27 ps setup and 8 ps hold uncertainty, and the scan flops and
 clock gates in place. At placement the clocks are ideal, so hold there only
 says that no path is short by construction. Area is the standard cells and
-macros as the placer reports them. Detailed routing was not run, so DRC is
-not known yet.
+macros as the placer reports them. DRC is the detailed router's count of
+violations, where the run was routed.
 
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 Run         Stage         WNS (ps)    TNS (ns)    Hold      Overflow         DRC      Area (um2)
@@ -48,11 +48,21 @@ top-b-02    placement     -5.5        -0.006      +26.9     not run          not
 lane-a-04   routed        +28.5       0           +7.7      210 edges        0        18,250
 lane-a-05   global route  +13.3       0           met       455 edges        not run  18,292
 lane-a-05   routed        +24.2       0           +9.0      455 edges        0        18,292
+lane-b-04   routed        +8.0        0           met       583 edges        1        not recorded
+lane-a-06   routed        +15.7       0           +21.7     314 edges        0        18,277
+lane-b-05   routed        +23.2       0           +24.7     391 edges        0        18,382
+top-a-08    global route  -184.0      not read    met       3,249 edges      not run  not recorded
+top-a-09    global route  -115.5      -17.1       met       2,497 edges      not run  not recorded
+top-a-10    global route  failed      failed      failed    GRT-0232         not run  not recorded
+top-a-11    routed        -9.4        -0.031      +27.6     1,631 edges      0        267,677
+top-a-12    routed        +7.0        0           +22.9     3,772 edges      0        267,847
+top-b-03    routed        -45.1       not read    +24.9     31,541 edges     0        241,321
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
 those of the flow's own report, which times both corners, and hold is met
-after the flow's hold repair. Overflow counts the gcell edges that exceed the
+after the flow's hold repair. A routed row gives the final layout's slack at
+the slow corner with the flow's own extraction (``make timing_final``). Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
 
 Runs lane-a-05 and top-a-07 are the latest of revision A. The lane (commit
