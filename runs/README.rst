@@ -51,8 +51,8 @@ lane-a-05   routed        +24.2       0           +9.0      455 edges        0  
 lane-b-04   routed        +8.0        0           met       583 edges        1        not recorded
 lane-a-06   routed        +15.7       0           +21.7     314 edges        0        18,277
 lane-b-05   routed        +23.2       0           +24.7     391 edges        0        18,382
-top-a-08    global route  -184.0      not read    met       3,249 edges      not run  not recorded
-top-a-09    global route  -115.5      -17.1       met       2,497 edges      not run  not recorded
+top-a-08    global route  -184.0      -17.1       met       3,249 edges      not run  not recorded
+top-a-09    global route  -115.5      -14.6       met       2,497 edges      not run  not recorded
 top-a-10    global route  failed      failed      failed    GRT-0232         not run  not recorded
 top-a-11    routed        -9.4        -0.031      +27.6     1,631 edges      0        267,677
 top-a-12    routed        +7.0        0           +22.9     3,772 edges      0        267,847
