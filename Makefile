@@ -27,6 +27,7 @@ LANE_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/final
 
 include tools/tools.mk
 include flow/common/route.mk
+include flow/common/eco.mk
 
 # the level's settings, read here to stamp them
 DESIGN_CONFIG := $(CONFIG)
