@@ -81,15 +81,21 @@ $(ROUTED_VIEWS)/lue_lane_%.lib: $(ROUTE_RESULTS)/6_final.odb $(ROUTED_VIEWS)/vie
 		LIB_DIR=$(LIB_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		$(PNR) $(ROOT)/flow/common/final_views.tcl
 
-# picture of the routed layout, and a small copy of the lane's for the
-# documents
+# Picture of the routed layout, and a small copy for the documents. The top's
+# leaves out the supply straps above the lanes and the cells' outlines, M1 and
+# implant layers, which would hide its own wiring.
+IMAGE_HIDE_lue_top = OUTLINE M1 V1 M8 M9 V7 V8 LVTN LVTP RVTN RVTP SLVTN SLVTP
+IMAGE_HIDE = $(IMAGE_HIDE_$(LEVEL))
 route_image: $(BUILD)/$(LEVEL)_routed.png
 
 $(BUILD)/$(LEVEL)_routed.png: $(FINAL_DIR)/$(LEVEL).def
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< DESIGN_IMAGE=$@ IMAGE_LEFS='$(IMAGE_LEFS)' \
-		klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image_routed.log 2>&1
+		IMAGE_HIDE='$(IMAGE_HIDE)' klayout -zz -r $(ROOT)/flow/common/save_image.py > $(BUILD)/image_routed.log 2>&1
 
 $(ROOT)/doc/layout_lane_$(REVISION).png: $(ROOT)/build/lue_lane-$(REVISION)/lue_lane_routed.png
+	convert $< -resize 800x800 -colors 64 $@
+
+$(ROOT)/doc/layout_top_$(REVISION).png: $(ROOT)/build/lue_top-$(REVISION)/lue_top_routed.png
 	convert $< -resize 800x800 -colors 64 $@
 
 .DEFAULT_GOAL := $(route_default_goal)
