@@ -9,14 +9,13 @@ eco_default_goal := $(.DEFAULT_GOAL)
 ECO ?= 0
 ECO_VARIANT = eco
 ECO_RESULTS = $(BUILD)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
-ECO_REPORTS = $(BUILD)/reports/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
 # Fixed here, because the timing report below may see ROUTE_RESULTS pointed at
 # the eco variant.
 ROUTED_DB := $(ROUTE_RESULTS)/5_route.odb
 
-ECO_SETUP_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_SETTINGS = CORNERS FLOW_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	ECO_SETUP_MARGIN ECO_HOLD_MARGIN
