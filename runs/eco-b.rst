@@ -64,8 +64,9 @@ The script's own lines in the log (``logs/asap7/lue_top/eco/5_eco.log``):
 Those are the 185 cells resized for setup (120 up, 7 down and 58 to another
 threshold voltage), the 107 hold buffers and the 21 cells resized for hold,
 some of which setup had resized already. No cell moved in legalization. The
-router ended with no violation, and antenna checks found none. The router's
-lines are kept in ``tools/``.
+router ended with no violation, antenna checks found none, and every net is
+routed. A rule check of the whole final database found no violation either,
+as on the routed one. The router's lines are kept in ``tools/``.
 
 Results
 -------

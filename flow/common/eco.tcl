@@ -134,6 +134,9 @@ puts "nets routed again: $rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if { ![design_is_routed -verbose] } {
+    error "nets are left unrouted after the ECO"
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
