@@ -85,6 +85,8 @@ FORCE:
 
 all: lane top
 
+.DEFAULT_GOAL := all
+
 lane:
 	$(MAKE) LEVEL=lue_lane REVISION=$(REVISION) place cts views check
 
@@ -221,7 +223,8 @@ timing_final: $(BUILD)/timing_final.txt
 $(BUILD)/timing_place.txt: $(RESULTS)/3_place.odb
 $(BUILD)/timing_cts.txt: $(RESULTS)/4_cts.odb
 $(BUILD)/timing_grt.txt: $(ROUTE_RESULTS)/5_1_grt.odb
-$(BUILD)/timing_final.txt: $(ROUTE_RESULTS)/6_final.odb
+$(BUILD)/timing_final.txt: $(ROUTE_RESULTS)/6_final.odb \
+	$(shell grep -qsF '$(ROUTE_RESULTS)/6_final.odb' $(BUILD)/timing_final.txt || echo FORCE)
 
 $(BUILD)/timing_%.txt:
 	DESIGN_DB=$< TIMING_STAGE=$* TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' \

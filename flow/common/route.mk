@@ -51,9 +51,11 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def
 
 final: $(foreach kind,def gds v,$(FINAL_DIR)/$(LEVEL).$(kind))
 
-$(FINAL_DIR)/$(LEVEL).%: $(ROUTE_RESULTS)/6_final.%
+# A copy is made again whenever its content differs, since the final files
+# may come from the eco variant before (make final ECO=1).
+$(FINAL_DIR)/$(LEVEL).%: $(ROUTE_RESULTS)/6_final.% FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
 
 # The lane's views from the routed layout, with extracted wires, one session
 # for each corner. The top reads them from the lane's final folder.
