@@ -32,6 +32,13 @@ foreach box [env_list SYNTH_BLACKBOXES] {
     lappend rtl_options -blackbox $box
 }
 read_rtl -top $top {*}$rtl_options {*}[env_list SYNTH_FILES]
+
+# Test-mode selects stay modules of their own, so that no merging with the
+# logic behind them lets a bypassed input reach registers in functional mode.
+set keep [env_list SYNTH_KEEP_MODULES]
+if { [llength $keep] > 0 } {
+    set_keep_hierarchy {*}$keep
+}
 link_design
 
 # constraints may source the sign-off helper
