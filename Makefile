@@ -47,6 +47,7 @@ MACRO_LIBS_SLOW = $(foreach name,fakeram_256x128 fakeram7_64x256 fakeregfile_128
 ifeq ($(LEVEL),lue_top)
 MACRO_LIBS_SLOW += $(LANE_VIEWS)/lue_lane_slow.lib
 SYNTH_BLACKBOXES = lue_lane
+SYNTH_KEEP_MODULES = lue_test_mux
 endif
 
 SYNTH_TOP = $(LEVEL)
@@ -98,7 +99,7 @@ synth: $(NETLIST)
 
 $(STAMPS)/synth.sha1: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(DESIGN_JSON) \
-		$(filter $(ROOT)/%,$(SYNTH_LIBS)),SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_BLACKBOXES)
+		$(filter $(ROOT)/%,$(SYNTH_LIBS)),SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES)
 
 $(NETLIST): $(STAMPS)/synth.sha1
 	@mkdir -p $(SYNTH_OUT_DIR)

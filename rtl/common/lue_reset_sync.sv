@@ -14,7 +14,14 @@ module lue_reset_sync (
         .q  (rst_n_sync)
     );
 
-    // scan capture drives the reset straight from the pin
-    assign rst = test_mode ? ~rst_n : ~rst_n_sync;
+    // Scan capture drives the reset straight from the pin. The select is a
+    // module of its own in synthesis, so that the pin reaches no register
+    // while test_mode is low.
+    lue_test_mux u_bypass (
+        .test_mode (test_mode),
+        .functional(~rst_n_sync),
+        .test      (~rst_n),
+        .y         (rst)
+    );
 
 endmodule

@@ -193,7 +193,12 @@ module lue_top
         lane_rst_q <= rst;
     end
 
-    assign lane_rst = test_mode ? rst : lane_rst_q;
+    lue_test_mux u_lane_rst_bypass (
+        .test_mode (test_mode),
+        .functional(lane_rst_q),
+        .test      (rst),
+        .y         (lane_rst)
+    );
 
     // lanes
     lue_lane u_lane_0 (

@@ -20,6 +20,7 @@ INGRESS_FILES := \
 	rtl/common/lue_pkg.sv \
 	rtl/common/lue_sync.sv \
 	rtl/common/lue_reset_sync.sv \
+	rtl/common/lue_test_mux.sv \
 	rtl/top/lue_crossbar.sv \
 	rtl/top/lue_slot_timer.sv \
 	rtl/top/lue_ingress.sv
@@ -33,6 +34,7 @@ FILES_tb_down_bus := \
 FILES_tb_ring := \
 	rtl/common/lue_sync.sv \
 	rtl/common/lue_reset_sync.sv \
+	rtl/common/lue_test_mux.sv \
 	rtl/top/lue_ring_crossing.sv \
 	rtl/top/lue_ring_node.sv \
 	tests/unit/top/tb_ring.sv
