@@ -42,7 +42,7 @@ reason = "the reset pins are asynchronous, and each goes through a two-stage syn
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "rst_ring_n"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift, test_mode takes each reset past its synchronizer, so that the tester drives it"
 

@@ -46,10 +46,21 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
 # Scan ports carry data only in shift, which shift.sdc times at 10 ns. Here
 # the tester takes only 10 ps at the core clock, so that the wire from a
 # chain's end in a far lane to the north pins may take the rest of the period.
-set_input_delay {*}$core -max 10 [get_ports {scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$core -max 10 [get_ports {scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+# Chain 55 shifts on the ring clock and the others on the core clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 55} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 10 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 10 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 10 [get_ports {scan_in[55]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[55]}]
+set_output_delay {*}$ring -max 10 [get_ports {scan_out[55]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[55]}]
 
 # The challenge's second register is written at least a cycle before the down
 # bus takes it as message data (an assertion in the top checks this), so its

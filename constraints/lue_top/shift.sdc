@@ -49,11 +49,10 @@ set_input_delay {*}$ring -min 0 $ring_scan_in
 set_output_delay {*}$ring -max 4000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
-# The tester holds both resets inactive while it shifts. test_mode takes them
-# past their synchronizers, so each also reaches the other clock's registers,
-# where the handshake bound below would count the tester's 4 ns against 901 ps.
+# The tester holds the resets inactive while it shifts. test_mode takes rst_n
+# past its synchronizer, so it also reaches the ring's copies, where the
+# handshake bound below would count the tester's 4 ns against 901 ps.
 set_false_path -from [get_ports rst_n] -to [get_clocks clk_ring]
-set_false_path -from [get_ports rst_ring_n] -to [get_clocks clk]
 
 # The ring copies cross by four-phase handshakes, as in the functional mode.
 set_max_delay 901 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
