@@ -12,15 +12,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# The lanes draw 80 mW each through their M6 pins. With M7 straps every
-# 10.8 um and M8 and M9 straps every 20 um, the drop from the bumps to the
-# lanes' pins was 3.9% on VDD and 4.6% on VSS (top-a-12), against the top's
-# 1.5%, so M7 has a pair every 5.4 um and M8 and M9 one every half bump pitch.
-set upper_pitch [expr { $::env(BUMP_PITCH) / 2.0 }]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch $upper_pitch -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch $upper_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch $::env(BUMP_PITCH) -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch $::env(BUMP_PITCH) -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
