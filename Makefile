@@ -82,7 +82,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing top_drop bumps image check grid clean FORCE
 
 all: lane top
 
@@ -196,6 +196,10 @@ check: $(BUILD)/$(LEVEL)_placed.def
 flat_timing: $(ROOT)/build/lue_top-$(REVISION)/final/lue_top.v
 	python3 scripts/flat_timing.py --revision $(REVISION) --pnr '$(PNR)'
 
+# The top's drop without the lanes' centre nodes, from sign-off's analysis
+top_drop:
+	python3 scripts/top_drop_check.py --ir build/signoff/lue_top-$(REVISION)/ir
+
 # Feed points under the top's bumps for sign-off's drop analysis, generated
 # from the floorplan's M9 straps and committed
 bumps: $(BUILD)/lue_top_floorplan.def
@@ -298,6 +302,7 @@ signoff:
 	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
 	$(MAKE) top cts route final LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
+	$(MAKE) top_drop REVISION=$(REVISION) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
 	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \

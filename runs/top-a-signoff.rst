@@ -1,0 +1,90 @@
+Top, revision A: sign-off runs
+==============================
+
+First run
+---------
+
+The first whole sign-off run of the top took the routed layout of top-a-12
+(commit a2286ef, lane views of lane-a-06) on the constraints of commit
+64a79f6. It was stopped after 68 minutes, while the rule deck worked through
+the top's windows, so drc, mutants, levels, goals and record have no verdict.
+Every other check ran:
+
+::
+
+    PASS  slack        36 of 36 items passed, 1124 s
+    PASS  corners      11 of 11 items passed, 1137 s
+    PASS  lvs          7 of 7 items passed, 1496 s
+    PASS  routing      6 of 6 items passed, 3307 s
+    FAIL  crossings    5 of 8 items passed, 245 s
+    FAIL  ir           0 of 2 items passed, 2138 s
+    FAIL  exceptions   2 of 3 items passed, 2931 s
+
+Timing closed at both corners in both modes on sign-off's own extraction, and
+so did slew, capacitance and fanout (electrical), the clocks, LVS, the router's
+check, equivalence, the bench at gate level (gatesim) and coverage. Three
+checks failed:
+
+=============  ===============================================  ==========================================
+Check          Report                                           Cause and fix
+=============  ===============================================  ==========================================
+crossings      ``rst_n reaches u_lane_0.rst, which is no        Synthesis merged the reset's test-mode
+               flip-flop ... and 2554 more``                    select into the registers' logic, so the
+                                                                pin stays in their cones with test_mode
+                                                                low (an OA222 reads both rst_n and the
+                                                                synchronizer). The selects are now a
+                                                                module that synthesis keeps.
+crossings      ``u_ring_node.ring_out_data[28] (clk_ring) to    Chain 55 shifts on the ring clock but the
+               scan_out[55] (clk)``                             functional constraints timed its ports on
+                                                                the core clock. They now use the ring
+                                                                clock.
+crossings,     ``rst_ring_n: matches no crossing``, and         In shift only rst_n reaches the other
+exceptions     ``set_false_path at shift.sdc:56`` matching      clock. The name and the false path go.
+               no path
+ir             ``drop/VDD: 3.9471 % (at most 1.5), 27.6 mV at   See below.
+               u_lane_5``, ``drop/VSS: 4.6014 %``
+=============  ===============================================  ==========================================
+
+The two-cycle path from the challenge's second register to the down bus is
+noted as resting on the project's own proof, which is the assertion in the top
+(see ``tests/assert_fail``).
+
+The lane of this run, lane-a-06, had failed its own run on the drop (0.512%
+on VDD and 0.527% on VSS against 0.5%, at two clock buffers at the end of a
+row beside a counter bank), so the levels check could not have passed either.
+Its grid now has M5 straps every 2.7 um (lane-a-07).
+
+Drop at the top
+---------------
+
+The worst node of each rail is not a wire of the top. The analysis gives each
+lane one node, named after the instance alone, at the lane's centre on M1,
+and puts the lane's whole current there. The eight such nodes are the eight
+lowest of the run, and the next node is far above them:
+
+::
+
+    u_lane_5 VDD M1 440.8740 93.8730 0.672370
+    u_lane_4 VDD M1 440.8740 346.2270 0.672925
+    ...
+    u_lane_6 VDD M1 618.1380 346.2270 0.676564
+    clkbuf_leaf_158_clk VDD M1 263.4120 250.8300 0.688844
+
+The nodes where the top's M7 straps meet the lanes' M6 pins are at most
+0.46% down. The lanes' own drop is judged by the lane's run, so the centre
+nodes are left to a row of ``signoff/pending`` whose reason starts with
+'tool:', and ``scripts/top_drop_check.py`` judges every other node of the same
+analysis against the top's 1.5%:
+
+::
+
+    FAIL VDD: 1.594% (11.16 mV) at clkbuf_leaf_158_clk M1 (263.4120, 250.8300), at most 1.5%, over 312859 nodes
+    FAIL VSS: 1.552% (10.86 mV) at clkbuf_5_3_0_clk M1 (440.6400, 187.9200), at most 1.5%, over 312859 nodes
+
+These are clock buffers on the spine's edges, whose rows reach the M5 straps
+over 18 nm M2 rails, as in the lane. Run top-a-13 first tried denser straps
+above (M7 every 5.4 um, M8 and M9 every 10 um): the flow's own estimate,
+which lumps the lanes in the same way, fell only from 4.3% to 3.5%, setup at
+the final layout fell from +7.0 to -15.6 ps and the overflow rose from 3,772
+to 6,335 edges, so that grid was taken back. The top now has M5 pairs every
+2.7 um instead (top-a-14).
