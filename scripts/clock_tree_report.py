@@ -19,7 +19,9 @@ LEVELS = ("lue_lane", "lue_top")
 # Messages that may stand among the constraints or the parasitics. Anything
 # else there fails the session, as does an error anywhere.
 ALLOWED_MESSAGES = {
-    "constraints": set(),
+    # case analysis reaching tied pins of a lane's view, which has no logic
+    # behind the pin to switch
+    "constraints": {"STA-3793"},
     "parasitics": set(),
 }
 
@@ -156,7 +158,7 @@ def read_rows(path):
 
 def run_corner(arguments, paths, corner):
     # The first mode extracts the corner's wires and the others read them.
-    spef = arguments.slow_spef if corner == "slow" and arguments.slow_spef else None
+    spef = os.path.abspath(arguments.slow_spef) if corner == "slow" and arguments.slow_spef else None
     rows, failures = [], []
     for mode in arguments.modes:
         mode_rows, failure = run_session(arguments, paths, corner, mode, spef)
@@ -206,9 +208,12 @@ def summarize(arguments, rows, failures):
                         "register by the lane's view\n\n"
                         + format_table(["mode", "corner", "clock", "lane", "pin arrival", "pin slew",
                                         "first register", "last register"], lanes))
-    limit = (f"Slew limit {arguments.slew_limit:g} ps at the {' and '.join(arguments.limit_corners)} corner: "
-             + ("FAIL" if failures else "met"))
-    sections.append(limit + "".join(f"\n  {failure}" for failure in failures))
+    limit = f"Slew limit {arguments.slew_limit:g} ps at the {' and '.join(arguments.limit_corners)} corner."
+    if failures:
+        limit += " FAILED:" + "".join(f"\n  {failure}" for failure in failures)
+    else:
+        limit += " Every check passed."
+    sections.append(limit)
     return "\n\n".join(sections) + "\n"
 
 

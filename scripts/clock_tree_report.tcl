@@ -280,8 +280,10 @@ proc walk_clock {clock} {
     set stages 0
     set gates 0
     set pending {}
+    set sources {}
     foreach source [get_property $clock sources] {
         dict set network [get_full_name $source] [list $source 0]
+        lappend sources [get_full_name $source]
         lappend pending $source 0
     }
     while {[llength $pending]} {
@@ -333,7 +335,7 @@ proc walk_clock {clock} {
             dict lappend sinks port [list $port $inverted]
         }
     }
-    return [list $network $sinks $nets $stages $gates]
+    return [list $network $sinks $nets $stages $gates $sources]
 }
 
 proc figure {value} {
@@ -363,7 +365,7 @@ if {![llength $clocks]} {
 }
 foreach clock $clocks {
     set clock_name [get_name $clock]
-    lassign [walk_clock $clock] network sinks nets stages gates
+    lassign [walk_clock $clock] network sinks nets stages gates sources
 
     # sinks by kind, and the timer's own count of register clock pins
     set counts {}
@@ -488,14 +490,22 @@ foreach clock $clocks {
         lassign {- - - - - -} lane_low lane_high lane_mean block_low block_high block_skew
     }
 
-    # worst slew over the whole network, sinks included
+    # Worst slew over the cells' pins of the network, sinks included. The
+    # source port's slew comes from the driving cell of the constraints, and
+    # is reported apart.
     set worst_slew 0
     set worst_pin ""
     set pins 0
+    set slews {}
     dict for {name item} $network {
         set pin [lindex $item 0]
         set slew [pin_slew $pin]
+        if {$name in $sources} {
+            note [format "%s: source port %s slew %.1f" $clock_name $name $slew]
+            continue
+        }
         incr pins
+        lappend slews [list $slew $name]
         if {$slew > $worst_slew} {
             set worst_slew $slew
             set worst_pin $name
@@ -521,7 +531,9 @@ foreach clock $clocks {
         note [format "%s: with the lanes' own trees %.1f to %.1f, skew %.1f" \
             $clock_name $block_low $block_high $block_skew]
     }
-    note [format "%s: worst slew %.1f at %s" $clock_name $worst_slew $worst_pin]
+    foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+        note [format "%s: slew %.1f at %s" $clock_name {*}$item]
+    }
     flush $results
 }
 
