@@ -57,6 +57,10 @@ top-a-10    global route  failed      failed      failed    GRT-0232         not
 top-a-11    routed        -9.4        -0.031      +27.6     1,631 edges      0        267,677
 top-a-12    routed        +7.0        0           +22.9     3,772 edges      0        267,847
 top-b-03    routed        -45.1       not read    +24.9     31,541 edges     0        241,321
+top-b-03    ECO           +9.5        0           +26.5     31,541 edges     0        not recorded
+lane-a-07   routed        +23.6       0           +24.9     839 edges        0        18,333
+top-a-13    routed        -15.6       not read    +26.2     6,335 edges      0        268,133
+top-a-14    routed        +3.3        0           +21.2     7,647 edges      0        267,963
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
