@@ -80,8 +80,8 @@ if {$design ne $level} {
     fail "the database holds $design, not $level"
 }
 
-# Taps, fill and decaps have no timing view, and every other master needs one.
-set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW ENDCAP ENDCAP_PRE ENDCAP_POST}
+# Taps and fill have no timing view, and every other master needs one.
+set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict incr masters [[$inst getMaster] getName]
@@ -289,7 +289,7 @@ proc walk_clock {clock} {
     while {[llength $pending]} {
         set pending [lassign $pending driver inverted]
         set net [get_nets -quiet -of_objects $driver]
-        if {![llength $net]} {
+        if {![llength $net] || $net eq "NULL"} {
             continue
         }
         lappend nets [get_full_name $net] [get_full_name $driver]
@@ -543,14 +543,20 @@ with_output_to_variable timer_report {
     report_clock_skew -digits 1 -include_internal_latency
 }
 note $timer_report
+
+set over_limit [lsort -real -decreasing -index 0 $over_limit]
+foreach item $over_limit {
+    lassign $item slew name clock_name
+    set line [format "slew %.1f ps at %s (%s) over the limit of %s ps" $slew $name $clock_name $slew_limit]
+    note $line
+    if {[lsearch -exact $over_limit $item] < 10} {
+        puts "clock: $line"
+    }
+}
 close $report
 close $results
 
 if {[llength $over_limit]} {
-    foreach item [lrange [lsort -real -decreasing -index 0 $over_limit] 0 9] {
-        lassign $item slew name clock_name
-        puts [format "clock: slew %.1f ps at %s (%s) over the limit of %s ps" $slew $name $clock_name $slew_limit]
-    }
     fail "[llength $over_limit] clock pins over the slew limit of $slew_limit ps at the $corner corner"
 }
 puts "clock: done"
