@@ -534,6 +534,32 @@ foreach clock $clocks {
     foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
         note [format "%s: slew %.1f at %s" $clock_name {*}$item]
     }
+
+    # the sinks alone, and those whose active edge is the clock's fall
+    set sink_slew 0
+    set sink_pin ""
+    set falling 0
+    foreach kind {register macro lane} {
+        if {![dict exists $sinks $kind]} {
+            continue
+        }
+        foreach item [dict get $sinks $kind] {
+            lassign $item pin inverted
+            set slew [pin_slew $pin]
+            if {$slew > $sink_slew} {
+                set sink_slew $slew
+                set sink_pin [get_full_name $pin]
+            }
+            if {$inverted} {
+                incr falling
+            }
+        }
+    }
+    foreach pin [all_registers -clock_pins -fall_clock $clock_name] {
+        incr falling
+    }
+    note [format "%s: worst slew at a sink %.1f at %s" $clock_name $sink_slew $sink_pin]
+    note "$clock_name: $falling sinks behind an odd number of inverters or on the falling edge"
     flush $results
 }
 
