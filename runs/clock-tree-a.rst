@@ -1,0 +1,255 @@
+Clock tree, revision A
+======================
+
+``scripts/clock_tree_report.py`` measures the clock trees of a routed level
+at the slow and fast corners, in both modes, one session for each corner and
+mode. A session reads the mode's constraints with the tree marked as built
+and the clocks propagated, extracts the layout's wires with the kit's rules
+and walks each clock from its port through buffers, inverters and clock
+gates to the pins where it ends. It then reports insertion delay and skew at
+the register and macro clock pins, and at the top the lanes' clock pins, and
+the worst slew on the whole network. The kit's limit on clock slew is 60 ps
+at the slow corner, and any pin of the network above it fails the run.
+
+The script runs in the router (``$(PNR)``, see ``tools/``):
+
+::
+
+    python3 scripts/clock_tree_report.py --level lue_lane --pnr "$(PNR)"
+    python3 scripts/clock_tree_report.py --level lue_top --pnr "$(PNR)"
+
+Each level writes to ``build/clock/<level>-a/`` a log, a table (``.tsv``)
+and a report (``.rpt``) for every session, the extracted SPEF of each
+corner, and ``summary.txt``, which is also printed. With four threads the
+lane took 19 s for its four sessions and the top about 40 s.
+
+What is measured
+----------------
+
+The insertion delay at a pin is the late arrival of the clock's rising edge,
+counted from the ideal edge at the port. It includes the port's driving cell
+from the constraints (``BUFx4``, 13 ps at the lane's port at SS). We take it
+without the constraints' 5% on-chip derates, because the lane's Liberty view
+gives its own tree without them and the two must add up at the top. Skew is
+the largest minus the smallest insertion delay over the register and macro
+clock pins. The timer's own latency and skew report, early against late
+arrivals, stands at the end of each ``.rpt`` for comparison.
+
+At the top each lane is a sink whose own tree comes from its view. The
+view's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, looked up
+at the transition on the lane's clock pin, give the lane's first and last
+register, and "with lanes" takes the top's registers and these together.
+Note that the view's minimum is the early analysis. At 41.5 ps on the pin
+the view gives 204.6 and 231.5 ps, against 211.9 and 230.8 ps from the lane's
+own late arrivals (the lane run's 225.0 and 243.9 ps less the 13.1 ps of its
+driving cell). A lane that set the block's earliest register would so show
+about 7 ps too much skew. In this run the top's own registers set the
+earliest arrival at both corners, so the figures below are not affected.
+
+Slew is the worse of the rise and fall transitions at each pin, taken at
+every input and output of the tree's buffers, inverters and clock gates and
+at every sink. The clock port itself is left out of the limit, since its
+slew is that of the driving cell in the constraints, and is reported apart.
+The limit binds at the slow corner, and the fast corner is reported only.
+
+A session fails, and the run with it, on any of these:
+
+* a missing or empty input file, or a database that holds another design;
+* a cell that no library defines (taps and fill aside);
+* a constraint that does not run, or any message among the constraints
+  except the case analysis note on the lane views' tied pins (``STA-3793``);
+* a driven net without parasitics beyond 0.1% of the nets, or any clock net
+  without them;
+* a clock that reaches no register, macro or lane, or a clock pin that the
+  walk and the timer's list of register clock pins do not both find (the
+  register file's write clock, which the timer leaves out of that list, is
+  accepted as a macro clock pin);
+* a clock pin above the slew limit at a corner where it binds;
+* a non-zero exit, a message of the ERROR class, a session that stops
+  before its last line, or one that takes longer than 30 minutes.
+
+Every driver without wires drives nothing (unused memory read bits and
+carry outputs):
+
+::
+
+    lane  clock: annotation 125 unannotated drivers, 0 of them with loads, 0 partial, 68711 nets
+    top   clock: annotation 70 unannotated drivers, 0 of them with loads, 0 partial, 108991 nets
+
+Inputs
+------
+
+The top was routed again while the script was written. The run below read
+copies in ``build/clock/inputs-a/``, taken after that route had finished.
+
+===========  ==================================================  ========
+Input        Source                                              SHA-1
+===========  ==================================================  ========
+top          ``lue_top-a`` routed ``6_final.odb`` of 03:26       5b7a47b7
+lane         ``lue_lane-a`` routed ``6_final.odb`` of 02:04      2cb1b157
+lane views   ``lue_lane-a/final/lue_lane_slow.lib`` and          37586af2
+             ``lue_lane_fast.lib``, both of 03:09                267473dc
+libraries    the kit's SS or FF NLDM files (LVT, RVT, SLVT)
+             and the three memories' views
+constraints  ``mode_func.sdc`` then ``func.sdc`` (func) and
+             ``shift.sdc`` (shift), of each level
+===========  ==================================================  ========
+
+Each corner extracts its own wires. The kit has one set of extraction
+rules, so the wires are the same at both corners. As a cross-check, the
+slow functional session read the flow's routed ``6_final.spef`` in place of
+its own extraction (``--slow-spef``) and gave the same figures at both
+levels to the tenth of a ps.
+
+Results
+-------
+
+All times are in ps. Both modes give the same figures, because the case
+analysis of the modes changes no arc of the clock trees. It reaches the
+clock gates only at their test enable. No sink is reached through an odd
+number of inverters or clocked on the falling edge.
+
+Lane
+^^^^
+
+The lane's clock reaches 10,004 registers and 10 macro clock pins through
+429 tree cells, 11 of which are clock gates.
+
+=====  ======  =====  ======  =========  =========  ====  ==========  ======================
+Mode   Corner  Clock  Sinks   Insertion  Insertion  Skew  Worst slew  Pin
+                              min        max
+=====  ======  =====  ======  =========  =========  ====  ==========  ======================
+func   SS      clk    10,014  225.0      243.9      18.9  58.7        ``clkbuf_2_0_0_clk/A``
+shift  SS      clk    10,014  225.0      243.9      18.9  58.7        ``clkbuf_2_0_0_clk/A``
+func   FF      clk    10,014  129.4      148.6      19.2  46.6        ``clkbuf_2_0_0_clk/A``
+shift  FF      clk    10,014  129.4      148.6      19.2  46.6        ``clkbuf_2_0_0_clk/A``
+=====  ======  =====  ======  =========  =========  ====  ==========  ======================
+
+The lane meets the limit, with 1.3 ps to spare at the input of a
+second-level buffer. From the slow report:
+
+::
+
+    clk: source port clk slew 41.5
+    clk: insertion 225.0 to 243.9, mean 236.2, skew 18.9
+    clk: first register u_up_bus.up_data[244]$_DFF_P_/CLK
+    clk: last register g_bank[1].u_bank.forward_data[39]$_DFF_P_/CLK
+    clk: slew 58.7 at clkbuf_2_0_0_clk/A
+    clk: slew 57.8 at clkbuf_2_2_0_clk/A
+
+Top
+^^^
+
+``clk`` reaches 16,996 of the top's registers and the eight lanes through
+555 buffers, and ``clk_ring`` reaches 181 registers through 14. The top has
+no clock gates and no macros of its own. "Lane pins" gives the insertion
+delay at the lanes' clock pins, and "with lanes" the range and skew over the
+top's registers and each lane's first and last register.
+
+=====  ======  ========  ======  =========  =========  ====  ==============  ==============  ==========  ==========  =========================
+Mode   Corner  Clock     Sinks   Insertion  Insertion  Skew  Lane pins       With lanes      Skew with   Worst slew  Pin
+                                 min        max                                              lanes
+=====  ======  ========  ======  =========  =========  ====  ==============  ==============  ==========  ==========  =========================
+func   SS      clk       17,004  464.2      490.2      26.1  269.0 to 278.0  464.2 to 505.8  41.6        118.0       ``clkbuf_0_clk/A``
+func   SS      clk_ring  181     224.7      229.7      5.0                                               133.7       ``clkbuf_0_clk_ring/A``
+shift  SS      clk       17,004  464.2      490.2      26.1  269.0 to 278.0  464.2 to 505.8  41.6        118.0       ``clkbuf_0_clk/A``
+shift  SS      clk_ring  181     224.7      229.7      5.0                                               133.7       ``clkbuf_0_clk_ring/A``
+func   FF      clk       17,004  274.5      297.4      22.9  161.7 to 177.9  274.5 to 320.0  45.5        90.3        ``clkbuf_0_clk/A``
+func   FF      clk_ring  181     135.3      140.6      5.3                                               108.9       ``clkbuf_0_clk_ring/A``
+shift  FF      clk       17,004  274.5      297.4      22.9  161.7 to 177.9  274.5 to 320.0  45.5        90.3        ``clkbuf_0_clk/A``
+shift  FF      clk_ring  181     135.3      140.6      5.3                                               108.9       ``clkbuf_0_clk_ring/A``
+=====  ======  ========  ======  =========  =========  ====  ==============  ==============  ==========  ==========  =========================
+
+The top's tree meets the lanes' registers well. At SS the lanes' first
+registers lie between 469.8 and 478.8 ps and their last between 496.8 and
+505.8 ps, around the top's own 464.2 to 490.2 ps. The lanes' clock pins see
+20.5 to 26.0 ps of slew at SS, less than the 41.5 ps that the lane's own
+constraints put on its port, so the lane's figures above are on the safe
+side.
+
+The top fails the slew limit at 17 pins at SS, in both modes:
+
+::
+
+    clock: slew 133.7 ps at clkbuf_0_clk_ring/A (clk_ring) over the limit of 60.0 ps
+    clock: slew 118.0 ps at clkbuf_0_clk/A (clk) over the limit of 60.0 ps
+    clock: slew 84.1 ps at clkbuf_2_0__f_clk/A (clk) over the limit of 60.0 ps
+    clock: slew 78.3 ps at clkbuf_1_0_0_clk/A (clk) over the limit of 60.0 ps
+    clock: FAIL 17 clock pins over the slew limit of 60.0 ps at the slow corner
+
+Each of them is the input of a buffer at the far end of a long wire:
+
+=========================  ========  ===========================  =====  ========  =====
+Pins                       Slew      Net, driven by               Wire   Wire cap  Loads
+=========================  ========  ===========================  =====  ========  =====
+``clkbuf_0_clk/A``         118.0     ``clk``, the port            189    22.2      1
+``clkbuf_0_clk_ring/A``    133.7     ``clk_ring``, the port       188    22.1      1
+``clkbuf_1_0_0_clk/A``     78.3      ``clknet_0_clk``, BUFx12     241    35.6      2
+``clkbuf_1_1_0_clk/A``     70.0      ``clknet_0_clk``, BUFx12     241    35.6      2
+``clkbuf_2_0__f_clk/A``    84.1      ``clknet_1_0_0_clk``,        186    26.8      3
+                                     BUFx12
+``clkbuf_2_4__f_clk/A``    73.8      ``clknet_1_1_0_clk``,        163    25.7      2
+                                     BUFx12
+11 of the ring's leaf      60.5 to   ``clknet_1_0__f_clk_ring``,  206    28.6      12
+buffers                    64.8      BUFx12
+=========================  ========  ===========================  =====  ========  =====
+
+Slews are in ps, wire lengths in um and wire capacitance in fF. Both clocks
+enter on the north edge and run 189 um down the central channel to their
+root buffers at the centre of the spine, as the specification's clock tree
+section places them. The ports themselves see 84.8 ps (``clk``) and 82.2 ps
+(``clk_ring``) from the driving cell, and the wire's resistance adds the
+rest. The wire, not the corner, sets these slews. At FF the ports see only
+38.8 and 34.8 ps, and the root buffers' inputs still see 90.3 and 108.9 ps.
+The trunk from the root to the second level runs 160 to 240 um per segment
+with no repeater. Sign-off's clock check did not see this, because it looks
+only at register clock pins. The worst of these at SS is 41.9 ps at the top
+(``u_final_rounds.u_mul.y[30]``) and 40.2 ps in the lane.
+
+A buffer beside each clock port and repeaters on the trunk at about 100 um
+should bring every pin under 60 ps. That is a change to the top's clock
+tree stage and is not part of this run.
+
+Failing on bad input
+--------------------
+
+Two runs on the lane show the script failing.
+
+A copy of the lane's database with the leaf buffer ``clkbuf_leaf_0_clk``
+changed from ``BUFx12_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_L`` (a master swap
+in the database and nothing else) failed in two ways. With its own
+extraction it stops at once, because the smaller cell's pins no longer meet
+the routed wire:
+
+::
+
+    clock tree FAILED: slow_func: exit code 1: [WARNING RCX-0570] Net clknet_leaf_0_clk is open:
+    its metal does not reach all its pins. | [ERROR RCX-0577] 1 faults of the layout; no
+    parasitics are kept.
+
+Read with the lane's own SPEF (``--slow-spef``), the weak buffer puts
+167 ps on the nine clock gates that it drives, and the run exits 1:
+
+::
+
+    slow_func: slew 167.3 ps at u_input.u_payload_gate.u_icg/CLK (clk) over the limit of 60.0 ps
+    func  slow    clk    10004      10      429         224.2    293.6    247.5     69.4  167.3       u_input.u_payload_gate.u_icg/CLK
+    clock tree FAILED: slow_func: 10 clock pins over the slew limit of 60.0 ps at the slow corner
+
+The unchanged lane with ``--slew-limit 20`` fails on 10,860 pins. A level
+given a missing view (``--lane-lib build/clock/none_{corner}.lib``) fails
+before any session starts.
+
+Not measured
+------------
+
+* The typical corner, where sign-off judges clock slew, was not run.
+* Only the rising edge's insertion delay is taken. Every sink here is a
+  rising-edge register, macro or lane pin.
+* The lanes' trees at the top are taken from their views, not from their
+  netlists. Flat timing across the levels covers that.
+* Clock gating checks, pulse widths and the skew with on-chip derates that
+  setup and hold see are not judged here. Flat timing and sign-off time the
+  paths with it.
+* Slew, capacitance and fanout of the clock nets against the Liberty's own
+  limits are left to sign-off's electrical check.
