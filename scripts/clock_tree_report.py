@@ -159,6 +159,10 @@ def read_rows(path):
 def run_corner(arguments, paths, corner):
     # The first mode extracts the corner's wires and the others read them.
     spef = os.path.abspath(arguments.slow_spef) if corner == "slow" and arguments.slow_spef else None
+    if spef is None:
+        stale = os.path.join(paths["out"], f"{arguments.level}_{corner}.spef")
+        if os.path.exists(stale):
+            os.remove(stale)
     rows, failures = [], []
     for mode in arguments.modes:
         mode_rows, failure = run_session(arguments, paths, corner, mode, spef)
@@ -168,7 +172,7 @@ def run_corner(arguments, paths, corner):
         if spef is None:
             spef = os.path.join(paths["out"], f"{arguments.level}_{corner}.spef")
             if not os.path.isfile(spef):
-                raise Failure(f"{corner}: no parasitics written to {spef}")
+                raise Failure(failure or f"{corner}: no parasitics written to {spef}")
     return rows, failures
 
 

@@ -193,6 +193,9 @@ proc lane_tree_tables {path} {
     set file [open $path]
     set text [read $file]
     close $file
+    if {![regexp {library\s*\(\s*"?(\w+)"?\s*\)} $text -> library] || $library ne "lue_lane_$::corner"} {
+        fail "$path holds library '[expr {[info exists library] ? $library : ""}]', not lue_lane_$::corner"
+    }
     set templates {}
     foreach {-> name body} [regexp -all -inline {lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}} $text] {
         if {[regexp {index_1\s*\(\s*"([^"]*)"} $body -> index]} {
