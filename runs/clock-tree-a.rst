@@ -80,7 +80,8 @@ Inputs
 ------
 
 The top was routed again while the script was written. The run below read
-copies in ``build/clock/inputs-a/``, taken after that route had finished.
+copies in ``build/clock/inputs-a/``, taken after that route had finished and
+given to the script with ``--db`` and, at the top, ``--lane-lib``.
 
 ===========  ==================================================  ========
 Input        Source                                              SHA-1
