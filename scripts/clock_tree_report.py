@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree of a routed level: insertion delay, skew and worst clock slew for every mode and corner."""
+"""Insertion delay, skew and worst clock slew of a routed level, for every mode and corner."""
 import argparse
 import csv
 import os

@@ -1,5 +1,4 @@
-# Clock tree of a routed level at one corner and in one mode: insertion delay,
-# skew and the worst clock slew, from extracted wires
+# Insertion delay, skew and clock slew of a routed level at one corner and in one mode
 
 proc fail {message} {
     puts "clock: FAIL $message"
