@@ -44,13 +44,14 @@ link_design
 # constraints may source the sign-off helper
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-# Instantiated clock gates are kept even where their enable is constant, because
-# scan and the reset hold some of them open.
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-if { [llength $gates] > 0 } {
-    set_dont_touch $gates
+# Instantiated kit cells are kept as written: clock gates even where their
+# enable is constant, because scan and the reset hold some of them open, and
+# the test-mode selects, whose form decides what reaches the registers.
+set kit_cells [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_*"]
+if { [llength $kit_cells] > 0 } {
+    set_dont_touch $kit_cells
 }
-puts "clock gates kept: [llength $gates]"
+puts "instantiated kit cells kept: [llength $kit_cells]"
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
