@@ -86,3 +86,17 @@ set spine_south [expr { $south_y + $lane_height }]
 set east_end [expr { $width - $::env(EDGE_X) }]
 hold_in_region $block $dbu challenge_capture [expr { $east_end - 24.0 }] $spine_south $east_end $north_y \
     {u_challenge.captured* u_challenge.waiting* u_challenge.error* u_challenge.taken_edge*} 128
+
+# The test-mode selects of the resets keep their cells through repair, so
+# that the bypassed reset pin reaches no register while test_mode is low.
+set selects 0
+foreach inst [$block getInsts] {
+    if { [string match {*bypass/*} [$inst getName]] } {
+        $inst setDoNotTouch 1
+        incr selects
+    }
+}
+if { $selects < 6 } {
+    error "top: only $selects cells of the reset test-mode selects found"
+}
+puts "test-mode selects kept: $selects cells"

@@ -21,6 +21,8 @@ INGRESS_FILES := \
 	rtl/common/lue_sync.sv \
 	rtl/common/lue_reset_sync.sv \
 	rtl/common/lue_test_mux.sv \
+	tb/models/INVx1_ASAP7_75t_R.sv \
+	tb/models/AO22x1_ASAP7_75t_R.sv \
 	rtl/top/lue_crossbar.sv \
 	rtl/top/lue_slot_timer.sv \
 	rtl/top/lue_ingress.sv
@@ -35,6 +37,8 @@ FILES_tb_ring := \
 	rtl/common/lue_sync.sv \
 	rtl/common/lue_reset_sync.sv \
 	rtl/common/lue_test_mux.sv \
+	tb/models/INVx1_ASAP7_75t_R.sv \
+	tb/models/AO22x1_ASAP7_75t_R.sv \
 	rtl/top/lue_ring_crossing.sv \
 	rtl/top/lue_ring_node.sv \
 	tests/unit/top/tb_ring.sv
