@@ -82,7 +82,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing top_drop bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing clock_tree top_drop bumps image check grid clean FORCE
 
 all: lane top
 
@@ -196,6 +196,10 @@ check: $(BUILD)/$(LEVEL)_placed.def
 flat_timing: $(ROOT)/build/lue_top-$(REVISION)/final/lue_top.v
 	python3 scripts/flat_timing.py --revision $(REVISION) --pnr '$(PNR)'
 
+# Insertion delay, skew and clock slew of the routed layout
+clock_tree: $(ROUTE_RESULTS)/6_final.odb
+	python3 scripts/clock_tree_report.py --level $(LEVEL) --revision $(REVISION) --pnr '$(PNR)'
+
 # The top's drop without the lanes' centre nodes, from sign-off's analysis
 top_drop:
 	python3 scripts/top_drop_check.py --ir build/signoff/lue_top-$(REVISION)/ir
@@ -287,6 +291,8 @@ test-flow:
 	python3 scripts/drc_gate.py --name lue_top-a \
 		--report build/lue_top-a/reports/asap7/lue_top/routed/5_route_drc.rpt
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_final.txt --name lue_top-a-routed
+	$(MAKE) clock_tree LEVEL=lue_lane REVISION=a
+	$(MAKE) clock_tree LEVEL=lue_top REVISION=a
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a $(FINAL_GATE)
 	$(MAKE) -f tests/gate/Makefile vt REVISION=a $(FINAL_VT)
@@ -303,6 +309,9 @@ signoff:
 	$(MAKE) top cts route final LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
 	$(MAKE) top_drop REVISION=$(REVISION) || status=1; \
+	$(MAKE) clock_tree LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
+	$(MAKE) clock_tree LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(MAKE) flat_timing REVISION=$(REVISION) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
 	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \

@@ -12,6 +12,11 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The kit allows 60 ps of slew in a clock network. The tree and repair only
+# keep to it where the constraints say so, and the port wires and trunks to
+# the spine's centre had reached 118 to 134 ps (top-a-12).
+set_max_transition 60 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
