@@ -219,3 +219,43 @@ commit 6141988:
     um2=31622 core_area_um2=31026 cell_area_um2=8902.2 wire_length_um=5.8e+05 po
     wer_mw=79.871 period_ns=0.901 setup_slack_ns=0.02421 hold_slack_ns=0.009016 
     timed_endpoints=43048 exceptions=4 excepted_endpoints=0
+
+Abutted memories and denser M5 straps
+-------------------------------------
+
+The router's one marker went once the two inner column memories abut
+(lane-a-06, no router violation). The fifth whole run on that layout failed
+only on the drop, at two clock buffers at the end of a row beside a counter
+bank, which the 18 nm M2 rails fed from one side:
+
+::
+
+    fail drop/VDD: 0.51243 % (at most 0.5), 3.59 mV at clkbuf_leaf_146_clk (94.554, 100.44)
+    fail drop/VSS: 0.52657 % (at most 0.5), 3.69 mV at _074136_ (94.608, 100.17)
+
+The lane's M5 straps now stand 2.7 um apart instead of 5.4 um (lane-a-07).
+The flow's own estimate fell from 1.38% to 0.57%, the overflow at global
+route rose from 314 to 839 edges, and the lane still routed with no
+violation. The sixth whole run, on commit 2ed4ddc's layout, passed:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1729 s
+    PASS  drc          3 of 3 items passed, 2365 s
+    SIGNOFF PASS lue_lane-a: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==================  ===========  ===========
+Figure              lane-a-05    lane-a-07
+==================  ===========  ===========
+Setup (ps)          +24.2        +28.5
+Hold (ps)           +9.0         +9.2
+Drop (%)            0.48         0.36
+Clock slew (ps)                  27.9
+Clock skew (ps)                  20.2
+Power (mW)          79.9         80.5
+Placed cells        60,167       60,038
+Wire length (um)    580,004      587,459
+==================  ===========  ===========
+
+The record check had no figures to compare, since the run wrote them anew
+with ``--record``; it stands as not applicable in this run.
