@@ -191,14 +191,18 @@ check: $(BUILD)/$(LEVEL)_placed.def
 		--height-a $(shell awk "BEGIN { print 2 * ($(EDGE_Y) + $(LANE_HEIGHT_a)) + $(SPINE_a) }") \
 		$(if $(filter lue_top-b,$(LEVEL)-$(REVISION)),--floorplan-a $(ROOT)/build/lue_top-a/lue_top_floorplan.def)
 
+# The final layout's flow variant: the timing ECO's where it ran (ECO=1)
+FINAL_RESULTS = $(BUILD)/results/asap7/$(LEVEL)/$(if $(filter 1,$(ECO)),eco,routed)
+
 # Flat timing across the levels: the routed top with each lane's netlist and
 # extracted wires, against the top timed with the lane's views
 flat_timing: $(ROOT)/build/lue_top-$(REVISION)/final/lue_top.v
-	python3 scripts/flat_timing.py --revision $(REVISION) --pnr '$(PNR)'
+	python3 scripts/flat_timing.py --revision $(REVISION) --pnr '$(PNR)' \
+		--top-db $(ROOT)/build/lue_top-$(REVISION)/results/asap7/lue_top/$(TOP_VARIANT)/6_final.odb
 
 # Insertion delay, skew and clock slew of the routed layout
-clock_tree: $(ROUTE_RESULTS)/6_final.odb
-	python3 scripts/clock_tree_report.py --level $(LEVEL) --revision $(REVISION) --pnr '$(PNR)'
+clock_tree: $(FINAL_RESULTS)/6_final.odb
+	python3 scripts/clock_tree_report.py --level $(LEVEL) --revision $(REVISION) --pnr '$(PNR)' --db $<
 
 # The top's drop without the lanes' centre nodes, from sign-off's analysis
 top_drop:
@@ -254,8 +258,11 @@ $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 SIGNOFF ?= signoff
 SOURCE_CHECKS = lock,design,bench,coverage,mutants
 
-# the gate-level checks read the routed netlists and layouts
+# The gate-level checks read the routed netlists and layouts, the top's after
+# its timing ECO. The top runs through the ECO stage, the lane needs none.
 FINAL_GATE = STAGE=6_final VARIANT=routed
+FINAL_GATE_TOP = STAGE=6_final VARIANT=eco LANE_VARIANT=routed
+TOP_VARIANT = eco
 FINAL_VT = VT_LANE=$(ROOT)/build/lue_lane-$(REVISION)/final/lue_lane.def \
 	VT_TOP=$(ROOT)/build/lue_top-$(REVISION)/final/lue_top.def
 
@@ -287,14 +294,15 @@ test-flow:
 	$(MAKE) place check timing LEVEL=lue_top REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_place.txt --name lue_top-a
 	$(SIGNOFF) run signoff/lue_top.toml --early build/lue_top-a/lue_top_placed.def -j $(THREADS)
-	$(MAKE) cts route final timing_final LEVEL=lue_top REVISION=a
+	$(MAKE) cts route eco LEVEL=lue_top REVISION=a
+	$(MAKE) final timing_final ECO=1 LEVEL=lue_top REVISION=a
 	python3 scripts/drc_gate.py --name lue_top-a \
-		--report build/lue_top-a/reports/asap7/lue_top/routed/5_route_drc.rpt
+		--report build/lue_top-a/reports/asap7/lue_top/eco/5_route_drc.rpt
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_final.txt --name lue_top-a-routed
 	$(MAKE) clock_tree LEVEL=lue_lane REVISION=a
-	$(MAKE) clock_tree LEVEL=lue_top REVISION=a
+	$(MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=a
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a $(FINAL_GATE)
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a $(FINAL_GATE_TOP)
 	$(MAKE) -f tests/gate/Makefile vt REVISION=a $(FINAL_VT)
 
 # Every level from its sources to GDS, then the sign-off command and the
@@ -306,14 +314,15 @@ signoff:
 	@status=0; \
 	$(MAKE) lane route final final_views LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
-	$(MAKE) top cts route final LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(MAKE) top cts route eco LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(MAKE) final ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
 	$(MAKE) top_drop REVISION=$(REVISION) || status=1; \
 	$(MAKE) clock_tree LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
-	$(MAKE) clock_tree LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(MAKE) flat_timing REVISION=$(REVISION) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE_TOP) || status=1; \
 	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \
 	exit $$status
 
