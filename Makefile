@@ -77,7 +77,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha1sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else \
+		echo "$(@F): inputs changed"; diff $@ $@.new 2>/dev/null | grep '^[<>]' | head -4; mv $@.new $@; fi
 endef
 
 FORCE:
@@ -148,7 +149,7 @@ $(BUILD)/$(LEVEL)_placed.def: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha1: FORCE
-	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING)
+	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST CLOCK_WIRE_MAX SKIP_CTS_REPAIR_TIMING)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha1 $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
