@@ -149,7 +149,7 @@ $(BUILD)/$(LEVEL)_placed.def: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha1: FORCE
-	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST CLOCK_WIRE_MAX SKIP_CTS_REPAIR_TIMING)
+	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha1 $(RESULTS)/3_place.odb
 	$(ORFS) do-cts

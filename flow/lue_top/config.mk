@@ -71,8 +71,6 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# clock wires buffered every 80 um, for the 60 ps clock slew
-export CLOCK_WIRE_MAX = 80
 
 # final report, with resistance on the supply layers
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/lue_top/final_report.tcl
