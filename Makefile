@@ -119,7 +119,7 @@ FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(STAMPS)/floorplan.sha1: FORCE
+$(STAMPS)/floorplan.sha1: $(STAMPS)/synth.sha1 FORCE
 	$(call content_stamp,$(STAMPS)/synth.sha1 $(SDC) $(FLOORPLAN_HOOKS),$(FLOORPLAN_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha1 $(NETLIST)
@@ -136,7 +136,7 @@ PLACE_SETTINGS = PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SCAN_CHA
 
 place: $(BUILD)/$(LEVEL)_placed.def
 
-$(STAMPS)/place.sha1: FORCE
+$(STAMPS)/place.sha1: $(STAMPS)/floorplan.sha1 FORCE
 	$(call content_stamp,$(STAMPS)/floorplan.sha1 $(PLACE_HOOKS),$(PLACE_SETTINGS))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha1 $(RESULTS)/2_floorplan.odb
@@ -148,7 +148,7 @@ $(BUILD)/$(LEVEL)_placed.def: $(RESULTS)/3_place.odb
 # clock tree and global route, where time allows
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts.sha1: FORCE
+$(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
 	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha1 $(RESULTS)/3_place.odb
