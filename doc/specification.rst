@@ -219,7 +219,12 @@ ASAP7 has no scan flip-flop with an asynchronous reset. Each reset pin
 therefore goes through a two-stage synchronizer in its own domain, and every
 register is reset synchronously. ``test_mode`` takes the pin past the
 synchronizer, so that scan capture controls the reset. The top drives the
-lanes' ``rst`` from a register, and each lane registers it once more.
+lanes' ``rst`` from a register, and each lane registers it once more. Each
+test-mode select of a reset is an inverter and an AND-OR cell of the kit,
+instantiated in the RTL and kept through synthesis and repair. Left to
+synthesis, the select was written as an OA222 that also held the consensus
+term of both inputs, so the reset pin still reached the registers
+structurally with ``test_mode`` low.
 
 The register ring's copies cross between the domains by four-phase handshakes.
 The core holds a snapshot of STATUS, ERRORS, QUERIES and BATCHES stable while
@@ -363,7 +368,16 @@ bump is taken as a 16 um pad that feeds the M9 strap under it at three points.
 The static drop budget of 2% of the supply on each rail is shared: 0.5% inside
 a lane and 1.5% in the top, because the drops of the two levels add. For the
 drop, each ``fakeram_256x128`` is taken at 3.5 mW, each ``fakeram7_64x256`` at
-3 mW and each ``fakeregfile_128x64`` at 2 mW.
+3 mW and each ``fakeregfile_128x64`` at 2 mW, 24 mW a lane. The memories'
+Liberty views give 55 mW a lane in the bench's workload, so the analysis,
+which takes Liberty's figure, covers the specification's.
+
+Both levels have rails on M1 and M2, M5 straps every 2.7 um and M6 straps
+every 5.4 um. The M2 rails are only 18 nm wide, and with M5 straps every
+5.4 um a clock buffer at the end of a row beside a memory, fed from one side,
+dropped 0.51% in the lane and 1.59% at the edge of the top's spine. The top
+adds M7 straps every 10.8 um, which meet the lanes' M6 supply pins, and M8
+and M9 straps every 20 um.
 
 Clock tree
 ----------
