@@ -63,8 +63,9 @@ First round
      - Die about 620 x 388 um (B 620 x 349), spines about 63 and 54 um, west
        and east pins in the 39 um band that both spines cover.
      - floorplan check on both revisions, which also compares B's pin
-       offsets from the north-west corner with A's (runs top-a-07 and
-       top-b-02)
+       offsets from the north-west corner with A's (runs top-a-17 and
+       top-b-04); B is now 704.496 x 388.26 um with a 52.92 um spine, and the
+       band is 33.21 um
    * - R7
      - About 1,410 wires cross the middle of the spine against 1,236 tracks
        in B.
@@ -73,7 +74,9 @@ First round
        accumulated along the spine.
      - global-route overflow of the top, run top-a-07 (3,033 edges over
        the adjusted capacity after the up path was chained along the
-       spine, from 78,533); revision B *open*
+       spine, from 78,533); top-a-17 routes with 0 router violations;
+       revision B routes clean too, but misses setup by 44 ps with 58,497
+       edges over (*open*)
    * - R8
      - All lanes finish an inverse in the same cycle, and the egress takes two
        a beat, so the latency would depend on the lane.
@@ -85,8 +88,8 @@ First round
        see the synchronous reset.
      - moderate
      - The clock-gate wrapper enables the clock while the reset is asserted.
-     - four-state reset run of the placed netlists of both levels
-       (``make -f tests/gate/Makefile xcheck``)
+     - four-state reset run of the routed netlists of both levels
+       (``make -f tests/gate/Makefile xcheck``, in the test command)
 
 Second round
 ------------
@@ -133,7 +136,9 @@ Second round
      - The top's tree balances its registers against the lanes' registers,
        using the lane's insertion delay from its views at each corner. The
        lane's port budgets are half a period each way.
-     - flat timing across the levels (*open*)
+     - flat timing across the levels (``runs/flat-timing-a.rst``): the
+       paths into and out of the lanes agree with the views within 5 ps,
+       and hold inside a lane equals the lane's own run
 
 Later findings
 --------------
