@@ -203,7 +203,8 @@ flat_timing: $(ROOT)/build/lue_top-$(REVISION)/final/lue_top.v
 
 # Insertion delay, skew and clock slew of the routed layout
 clock_tree: $(FINAL_RESULTS)/6_final.odb
-	python3 scripts/clock_tree_report.py --level $(LEVEL) --revision $(REVISION) --pnr '$(PNR)' --db $<
+	python3 scripts/clock_tree_report.py --level $(LEVEL) --revision $(REVISION) --pnr '$(PNR)' --db $< \
+		--pending signoff/pending
 
 # The top's drop without the lanes' centre nodes, from sign-off's analysis
 top_drop:

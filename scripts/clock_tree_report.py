@@ -52,6 +52,8 @@ def parse_arguments():
     parser.add_argument("--rcx-rules", default=os.path.join(platform, "rcx_patterns.rules"))
     parser.add_argument("--jobs", type=int, default=1, help="corners run side by side")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
+    parser.add_argument("--pending", help="list of open items; a slew miss passes while it has the row "
+                        "flow_clock_slew_LEVEL-REVISION")
     return parser.parse_args()
 
 
@@ -239,11 +241,30 @@ def main():
     with open(os.path.join(paths["out"], "summary.txt"), "w") as target:
         target.write(summary)
     print(summary)
+    key = f"flow_clock_slew_{arguments.level}-{arguments.revision}"
+    listed = arguments.pending is not None and key in read_pending(arguments.pending)
     if failures:
+        if listed and all("over the slew limit" in failure for failure in failures):
+            print(f"LISTED clock slew of {arguments.level}: {key} in {arguments.pending}: " + "; ".join(failures))
+            return 0
         print("clock tree FAILED: " + "; ".join(failures))
+        return 1
+    if listed:
+        print(f"clock tree FAILED: {key} is listed in {arguments.pending}, but nothing fails: remove the row")
         return 1
     print(f"clock tree complete: summary in {os.path.relpath(os.path.join(paths['out'], 'summary.txt'), ROOT)}")
     return 0
+
+
+def read_pending(path):
+    keys = set()
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                text = line.strip()
+                if text and not text.startswith("#"):
+                    keys.add(text.split()[0])
+    return keys
 
 
 if __name__ == "__main__":
