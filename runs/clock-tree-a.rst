@@ -241,6 +241,41 @@ The unchanged lane with ``--slew-limit 20`` fails on 10,860 pins. A level
 given a missing view (``--lane-lib build/clock/none_{corner}.lib``) fails
 before any session starts.
 
+Top after the ECO and the kit-cell reset selects
+-----------------------------------------------
+
+Run top-a-17, the layout of the top's last sign-off run, reads at SS:
+
+==========  ========  ==========  ===============  =====  ==========================
+Clock       Sinks     Tree cells  Insertion (ps)   Skew   Worst slew
+==========  ========  ==========  ===============  =====  ==========================
+clk         16,996    574         464.6 to 510.8   46.2   118.1 at clkbuf_0_clk/A
+clk_ring    181       193         251.5 to 257.2   5.7    189.0 at clkbuf_0_clk_ring/A
+==========  ========  ==========  ===============  =====  ==========================
+
+The lanes' clock pins arrive at 313.6 to 349.0 ps and their last registers
+at 575.9 ps, so the skew over the top's and the lanes' registers is 111.3 ps.
+Nine pins of the network are over 60 ps, the two roots and seven trunk
+buffers between 64 and 104 ps:
+
+::
+
+    clock: slew 189.0 ps at clkbuf_0_clk_ring/A (clk_ring) over the limit of 60.0 ps
+    clock: slew 118.1 ps at clkbuf_0_clk/A (clk) over the limit of 60.0 ps
+    clock: slew 103.5 ps at clkbuf_2_2_0_clk/A (clk) over the limit of 60.0 ps
+
+Holding the clock paths to 60 ps in the constraints (``set_max_transition
+-clock_path``) changed only the leaves, where the tree aims at 46 ps. Run
+top-a-16 then buffered every clock wire longer than 80 um after the tree
+(``repair_clock_nets``). The new buffers on the port wires still saw 115
+and 133 ps, because the port's own driving cell reaches them over the first
+80 um, the trunk kept 74 ps, and the input path to ``u_ingress.in_ready``
+lost 35 ps that the timing ECO could not win back (-25.1 ps). That step was
+taken out again. A buffer at each clock port and shorter trunk runs are
+open, and the miss stands in ``signoff/pending`` under
+``flow_clock_slew_lue_top-a``, which lets the test command's report pass
+while it is listed.
+
 Not measured
 ------------
 
