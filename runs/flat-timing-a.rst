@@ -258,6 +258,34 @@ On the dry run, a lane file cut to 30,000 of its nets, a constraint with a
 misspelt port and one with a misspelt command, a lane netlist without the
 lane, and a time-out of 10 s each failed the run in the same way.
 
+Final layouts
+-------------
+
+The run of ``make flat_timing`` on the layouts of the last sign-off runs
+(top-a-17 after its timing ECO, lane-a-07) gave, in ps:
+
+=====  ======  =========  =========  ========  =======
+Mode   Corner  Setup WNS  Hold WNS   Failing   Top alone
+=====  ======  =========  =========  ========  =======
+func   slow    -34.5      +24.9      108       +10.0
+shift  slow    +666.7     +24.9      0         +666.7
+func   fast    +155.8     +9.6       0         +194.0
+shift  fast    +788.2     +9.6       0         +788.2
+=====  ======  =========  =========  ========  =======
+
+Every path between registers agrees with the run on the lanes' views: the
+top's own paths equal it, paths into a lane are 1.5 ps worse at most and
+paths out of a lane 1.9 ps worse in hold at most, and hold inside each lane
+equals the lane's own run. The 108 failing endpoints are all port paths
+(``in_data`` to ``u_ingress.in_ready``, -34.5 ps, and ``chal_data`` to
+``u_challenge.captured``). Their budgets count from the mean clock arrival,
+and linked flat the mean takes in the lanes' 80,000 registers, which the
+lanes' own trees clock later, so it moves from 482.3 to 535.2 ps at SS. The
+specification counts the budgets from the mean at the top's registers, which
+is the reference of the run on views (+10.0 ps), so these misses come from
+the reference and not from the layout. The script does not yet pin the
+reference to the top's registers in the flat run, which is open.
+
 Dry run
 -------
 
