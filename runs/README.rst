@@ -61,6 +61,11 @@ top-b-03    ECO           +9.5        0           +26.5     31,541 edges     0  
 lane-a-07   routed        +23.6       0           +24.9     839 edges        0        18,333
 top-a-13    routed        -15.6       not read    +26.2     6,335 edges      0        268,133
 top-a-14    routed        +3.3        0           +21.2     7,647 edges      0        267,963
+lane-b-06   routed        +15.1       0           +24.3     1,034 edges      0        18,301
+top-a-15    ECO           +10.0       0           +25.2     5,874 edges      0        268,161
+top-a-16    ECO           -25.1       not read    +24.5     not recorded     not read not recorded
+top-a-17    ECO           +10.0       0           +25.2     5,874 edges      0        268,161
+top-b-04    ECO           -44.0       not read    +19.4     58,497 edges     0        241,621
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are

@@ -258,6 +258,33 @@ the lanes), 101,025 cells of the top's own. The final report first stopped on
 the supply layers' missing resistance (PSM-0021) and the stream merge on the
 lane's missing GDS, and both were mended in the flow.
 
+Grid, reset selects, clock slew and the timing ECO
+--------------------------------------------------
+
+The top's first sign-off run (``runs/top-a-signoff.rst``) sent the layout
+round again four times:
+
+=========  ==============================================  =========  =========  ===========
+Run        Change                                          Setup      Hold       Overflow
+=========  ==============================================  =========  =========  ===========
+top-a-13   M7 pairs every 5.4 um, M8 and M9 every 10 um    -15.6      +26.2      6,335 edges
+top-a-14   grid back; M5 pairs every 2.7 um                +3.3       +21.2      7,647 edges
+top-a-15   reset selects of kit cells, clock slew in the   +10.0      +25.2      5,874 edges
+           constraints, timing ECO after routing
+top-a-16   clock wires buffered every 80 um                -25.1      +24.5
+top-a-17   as top-a-15                                     +10.0      +25.2      5,874 edges
+=========  ==============================================  =========  =========  ===========
+
+Slacks are those of the final layout at SS with the flow's extraction,
+after the ECO where one ran. The denser upper grid of top-a-13 barely moved
+the drop figure, which sits on one node at each lane's centre, and cost
+setup and routing room, so it went. The ECO on the routed database
+(``make eco``, ``flow/common/eco.tcl``) took top-a-15 from the route's own
+slack to +10.0 ps with no router violation. top-a-16's clock-wire buffering
+did not bring the root's slew under 60 ps and cost 35 ps on the input path
+to ``u_ingress.in_ready``, so top-a-17 rebuilt top-a-15's layout from the
+same inputs and gave the same figures.
+
 Not checked
 -----------
 
