@@ -7,7 +7,6 @@
   "rtl/common/lue_counter_ram.sv",
   "rtl/common/lue_m31_mul.sv",
   "rtl/common/lue_prefix_ram.sv",
-  "rtl/common/lue_reset_sync.sv",
   "rtl/common/lue_sync.sv",
   "rtl/lane/lue_schedule_pkg.sv",
   "rtl/lane/lue_batch_inverter.sv",
