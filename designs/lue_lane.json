@@ -38,6 +38,10 @@
  "bench": {
   "top": "lue_tb",
   "files": [
+   "rtl/common/lue_reset_sync.sv",
+   "rtl/common/lue_test_mux.sv",
+   "tb/models/INVx1_ASAP7_75t_R.sv",
+   "tb/models/AO22x1_ASAP7_75t_R.sv",
    "rtl/top/lue_challenge.sv",
    "rtl/top/lue_crossbar.sv",
    "rtl/top/lue_down_bus.sv",
