@@ -55,9 +55,10 @@ set_output_delay {*}$ring -max 4000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # The tester holds the resets inactive while it shifts. test_mode takes rst_n
-# past its synchronizer, so it also reaches the ring's copies, where the
-# handshake bound below would count the tester's 4 ns against 901 ps.
-set_false_path -from [get_ports rst_n] -to [get_clocks clk_ring]
+# past its synchronizer, so it also reaches the ring's reset synchronizer,
+# where the handshake bound below would count the tester's 4 ns against
+# 901 ps. That crossing is bound by the shift period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_ring]
 
 # The ring copies cross by four-phase handshakes, as in the functional mode.
 set_max_delay 901 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
