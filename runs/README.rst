@@ -74,15 +74,14 @@ after the flow's hold repair. A routed row gives the final layout's slack at
 the slow corner with the flow's own extraction (``make timing_final``). Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
 
-Runs lane-a-05 and top-a-07 are the latest of revision A. The lane (commit
-a0cae66) has 52,220 cells and 10,004 registers at synthesis and 57.5%
-utilization at the floorplan. The top (commit bf58d6f, with the round sums,
-egress and batch totals carried along the spine column by column and the
-challenge registered twice) has 77,871 cells and 17,177 registers of its own.
-Both meet at placement and after the clock tree, with SLVT at 11.9% of the
-lane's cells and 13.5% of the top's. At global route the top misses by 23.0 ps
-(``u_ingress.beat_valid`` to ``u_down_bus.dn_data[214]``), where top-a-06 on
-the RTL before missed by 367.7 ps with twelve times the overflow.
+Runs lane-a-07 and top-a-17 are the latest of revision A, both routed with
+no router violation. The lane (52,212 cells and 10,004 registers at
+synthesis) passed its whole sign-off run. The top (78,184 cells and 17,177
+registers at synthesis, 108,995 placed) meets at SS with +10.0 ps after its
+timing ECO; its sign-off runs are in ``top-a-signoff.rst``. SLVT stands at
+14.7% of the lane's cells, 18.4% of the top's and 15.4% of the block's.
+Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up
+path chained along the spine; top-a-07 missed by 23.0 ps at global route.
 
 Run top-b-01 placed revision B (704.496 x 396.90 um, RTL of 20:41) on the
 lanes of lane-b-02. Its floorplan check passes, including the pins' offsets

@@ -88,3 +88,53 @@ which lumps the lanes in the same way, fell only from 4.3% to 3.5%, setup at
 the final layout fell from +7.0 to -15.6 ps and the overflow rose from 3,772
 to 6,335 edges, so that grid was taken back. The top now has M5 pairs every
 2.7 um instead (top-a-14).
+
+Third run
+---------
+
+The third whole run took top-a-17 (commit ed42912): the reset's test-mode
+selects built from kit cells, scan chain 55 on the ring clock, the grid with
+M5 pairs every 2.7 um and the timing ECO after routing. (A second run, on
+top-a-15, was stopped at once when the clock wires were tried again, and
+top-a-17 rebuilt the same layout.)
+
+::
+
+    PASS  crossings    8 of 8 items passed, 334 s
+    PASS  slack        36 of 36 items passed, 1598 s
+    PASS  lvs          7 of 7 items passed, 1715 s
+    PASS  gatesim      24 of 24 items passed, 2369 s
+    FAIL  constrained  18 of 19 items passed, 3096 s
+            fail crossings/shift: clk to clk_ring: no bound on the paths to u_ring_crossing.u_core_rst_sync.meta$_DFF_P_/D
+    PASS  routing      6 of 6 items passed, 3489 s
+    PASS  mutants      2 of 2 items passed, 5251 s
+
+When this record was written the run was still in the rule deck (163 of the
+top's windows checked after 100 minutes), so drc, ir, levels, goals and
+record had printed no verdict yet. Its verdict can only be FAIL, since
+constrained failed.
+
+The crossing check passes with the kit-cell selects. The constrained check
+failed on the shift mode's false path from ``rst_n`` into the ring's reset
+synchronizer, which left that crossing without a bound. It is now bound by
+the shift period (commit 5c6f9da), and the early run of the constraints on
+the same placed layout then passes that check:
+
+::
+
+    PASS  constrained  19 of 19 items passed, 328 s
+
+No whole run followed that change. The drop analysis of this run had
+written its node voltages, which give 3.97% on VDD and 4.63% on VSS at the
+lanes' centre nodes again. Without them, the top's own check reads:
+
+::
+
+    FAIL VDD: 1.563% (10.94 mV) at clkbuf_leaf_118_clk M1 (261.7380, 249.7500), at most 1.5%, over 314431 nodes
+    FAIL VSS: 1.519% (10.63 mV) at clkbuf_leaf_5_clk M1 (441.8820, 187.9200), at most 1.5%, over 314431 nodes
+
+The denser M5 straps took only 0.03% off. Both worst nodes lie on the spine's
+edge at the x of a lane's centre (263.6 and 440.9 um), where the analysis
+brings that lane's lumped current into the top's grid, so the own check does
+not yet separate the top's drop from the lumped nodes' effect. The miss is
+open.
