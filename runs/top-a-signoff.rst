@@ -109,10 +109,9 @@ top-a-17 rebuilt the same layout.)
     PASS  routing      6 of 6 items passed, 3489 s
     PASS  mutants      2 of 2 items passed, 5251 s
 
-When this record was written the run was still in the rule deck (163 of the
-top's windows checked after 100 minutes), so drc, ir, levels, goals and
-record had printed no verdict yet. Its verdict can only be FAIL, since
-constrained failed.
+The run was stopped after 110 minutes, while the rule deck worked through
+the top's windows (187 checked), so drc, ir, levels, goals and record have
+no verdict. Its verdict could only have been FAIL, since constrained failed.
 
 The crossing check passes with the kit-cell selects. The constrained check
 failed on the shift mode's false path from ``rst_n`` into the ring's reset
