@@ -283,8 +283,36 @@ and linked flat the mean takes in the lanes' 80,000 registers, which the
 lanes' own trees clock later, so it moves from 482.3 to 535.2 ps at SS. The
 specification counts the budgets from the mean at the top's registers, which
 is the reference of the run on views (+10.0 ps), so these misses come from
-the reference and not from the layout. The script does not yet pin the
-reference to the top's registers in the flat run, which is open.
+the reference and not from the layout.
+
+Reference on the top's registers
+--------------------------------
+
+The constraints take their reference from the helper that they source,
+which lists the registers that the session sees. In the flat run the script
+now narrows that list to the top's own registers each time the constraints
+source the helper (``top_registers_only`` in ``scripts/flat_timing.tcl``),
+and fails if the helper has neither of the lists that it narrows. The same
+layouts then gave, in ps (run of 07:25 on 26 December, ``make flat_timing``
+with two threads a session):
+
+=====  ======  =========  =========  ========  ==========  ==============
+Mode   Corner  Setup WNS  Hold WNS   Failing   clk mean    clk mean with
+                                               flat        views
+=====  ======  =========  =========  ========  ==========  ==============
+func   slow    +10.0      +24.9      0         482.3       482.3
+shift  slow    +666.7     +24.9      0         482.3       482.3
+func   fast    +194.0     +9.6       0         292.5       292.5
+shift  fast    +788.2     +9.6       0         292.5       292.5
+=====  ======  =========  =========  ========  ==========  ==============
+
+The flat reference now equals that of the run with views at both corners,
+and the block's worst setup equals the top's own (+10.0 ps at SS, the path
+``u_final_rounds.mul_tag[2][8]`` to ``u_final_rounds.t_word[2][2][1]``).
+Hold is 0.3 ps worse flat than with views at SS and 0.9 ps at FF, inside
+the lanes. The lanes' registers are clocked 41.5 to 76.8 ps after the top's
+mean at SS and 32.5 to 55.6 ps at FF, which the paths across the lanes'
+edges carry with 91 ps or more of setup slack at SS.
 
 Dry run
 -------

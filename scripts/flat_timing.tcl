@@ -285,6 +285,67 @@ proc path_rows {mode kind label paths} {
     return $rows
 }
 
+# The port budgets count from the mean clock arrival at the registers that a
+# session sees (the helper that the constraints source). Linked flat, that
+# would take in the lanes' registers, whose clock comes later than the top's,
+# and move every port budget (7.8 ps at SS in the first run). Sign-off and the
+# run with views count from the top's registers alone, so in the flat run the
+# helper's list of registers is narrowed to the top's after each time the
+# constraints source it.
+proc top_registers_only {args} {
+    if {$::lanes ne "netlist"} {
+        return
+    }
+    set wrapped 0
+    foreach helper {::clock_arrival::sinks ::clock_arrival::latencies} {
+        if {[info commands $helper] eq ""} {
+            continue
+        }
+        if {[string match "*top registers only*" [info body $helper]]} {
+            incr wrapped
+            continue
+        }
+        if {[info commands ${helper}_all] ne ""} {
+            rename ${helper}_all {}
+        }
+        rename $helper ${helper}_all
+        if {$helper eq "::clock_arrival::sinks"} {
+            # {corner {pin latency}}
+            proc $helper {clock} {
+                # top registers only
+                set found {}
+                dict for {corner pins} [::clock_arrival::sinks_all $clock] {
+                    dict for {pin time} $pins {
+                        if {![string match u_lane_*/* [get_full_name $pin]]} {
+                            dict set found $corner $pin $time
+                        }
+                    }
+                }
+                return $found
+            }
+        } else {
+            # {clock {pin corners}}
+            proc $helper {{skip {}}} {
+                # top registers only
+                set found {}
+                dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+                    dict for {pin corners} $pins {
+                        if {![string match u_lane_*/* [get_full_name $pin]]} {
+                            dict set found $clock $pin $corners
+                        }
+                    }
+                }
+                return $found
+            }
+        }
+        incr wrapped
+    }
+    if {[info commands ::at_mean_arrival] ne "" && !$wrapped} {
+        fail "the constraints' clock arrival helper has neither of the lists of registers that the flat run narrows"
+    }
+}
+trace add execution source leave top_registers_only
+
 set results [open $out.tsv w]
 proc result {args} {
     puts $::results [join $args \t]
