@@ -137,3 +137,50 @@ edge at the x of a lane's centre (263.6 and 440.9 um), where the analysis
 brings that lane's lumped current into the top's grid, so the own check does
 not yet separate the top's drop from the lumped nodes' effect. The miss is
 open.
+
+Fourth run
+----------
+
+The fourth whole run (``signoff run signoff/lue_top.toml -j 11 --record``,
+07:16 to 08:35 on 26 December) took the same layout, top-a-17, with the
+constraints of commit 5c6f9da, and ran to its verdict:
+
+::
+
+    PASS  slack        36 of 36 items passed, 914 s
+    PASS  lvs          7 of 7 items passed, 1660 s
+    OPEN  ir           0 of 2 items passed, 1673 s
+            fail drop/VDD: 3.9693 % (at most 1.5), 27.8 mV at u_lane_5 (440.874, 93.873) [open: tool: ...]
+            fail drop/VSS: 4.625 % (at most 1.5), 32.4 mV at u_lane_5 (440.874, 94.257) [open: tool: ...]
+    PASS  constrained  19 of 19 items passed, 2310 s
+    PASS  routing      6 of 6 items passed, 2421 s
+    FAIL  drc          3 of 4 items passed, 4707 s
+            fail rule/M4.S.2: 64 of 'Min. horizontal spacing between M4 : 40nm' at (634.81, 49.61) in lue_top, (634.77, 49.61) in lue_top, (634.81, 56.53) in lue_top and 61 more; stock blocks have none
+            note: the deck ran on 639 of the die's 3195 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL lue_top-a (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: crossings, constrained and exceptions with the
+shift mode's bound on the reset crossing, setup (+18.6 ps) and hold
+(+10.2 ps) in both modes at every corner, the bench, gate-level simulation,
+coverage, mutants, equivalence, LVS, the router's check and the levels. The
+drop analysis still lumps each lane's current on one node at its centre
+(3.97% and 4.63%), so its row stays open under 'tool:'. Its figures are in
+``runs/signoff.csv``.
+
+**The rule deck's miss lies inside the lanes.** All 64 markers stand at
+101.253 and 101.288 um from the left edge of a lane, 2.304 um apart along
+its height, in lanes 0, 2, 3, 4 and 7 alike. That is the pin edge of the
+fourth sum-check column's memory, which stands mirrored so that its signal
+pins face the logic. Those pins are 24 nm squares of M4 in line with the
+ends of the memory's M4 supply rails, which begin 48 nm inside the edge.
+The memory's stream holds no metal, so the deck sees only the lane's own
+shapes: the lane's power grid crossed those rails with an M5 strap 82 nm
+from the edge, and each via's M4 landing (101.207 to 101.253 um) stood
+35 nm from the router's wire on the pin beside it (from 101.288 um), where
+the deck wants 40. The lane's own run had passed the deck on 65 of its 323
+windows, none of them on that edge. The lane's power grid now leaves out
+the supply vias within 0.2 um of a memory's pin edge
+(``flow/lue_lane/pdn_pin_edges.tcl``, 153 vias of the lane's grid); every
+rail keeps the vias of its other straps.
