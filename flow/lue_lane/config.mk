@@ -39,6 +39,9 @@ export POWER_PIN_LAYER = M6
 export IO_CONSTRAINTS = $(FLOW_DIR)/lue_lane/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/lue_lane/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/lue_lane/pdn.tcl
+# supply vias kept 0.2 um from the memories' signal pin edges
+export POST_PDN_TCL = $(FLOW_DIR)/lue_lane/pdn_pin_edges.tcl
+export PDN_PIN_EDGE_CLEAR = 0.2
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
