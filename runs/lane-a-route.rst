@@ -259,3 +259,45 @@ Wire length (um)    580,004      587,459
 
 The record check had no figures to compare, since the run wrote them anew
 with ``--record``; it stands as not applicable in this run.
+
+Seventh run: lane-a-08
+----------------------
+
+lane-a-08 rebuilt the lane from the sources of the RTL freeze with the
+source lists of commit 5ab2dc3 (52,220 cells at synthesis) and the grid
+change of commit 824a0a9, which leaves out the 153 supply vias within
+0.2 um of a memory's signal pin edge, after the top's fourth sign-off run
+had found 64 M4 end-spacing markers there in every lane. The flow's final
+report reads +22.5 ps of setup and +15.2 ps of hold at SS, with no router
+violation, and the via that had stood 35 nm from the pin wire at
+(101.23, 110.11) is gone from the stream.
+
+The seventh whole run (``signoff run signoff/lue_lane.toml -j 7 --record``,
+08:43 to 09:04 on 26 December, commit 824a0a9):
+
+::
+
+    PASS  slack        36 of 36 items passed, 295 s
+    PASS  clocks       10 of 10 items passed, 899 s
+    PASS  drc          3 of 3 items passed, 1223 s
+            note: the deck ran on 65 of the die's 323 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 1273 s
+    SIGNOFF PASS lue_lane-a: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==================  ===========  ===========
+Figure              lane-a-07    lane-a-08
+==================  ===========  ===========
+Setup (ps)          +28.5        +29.5
+Hold (ps)           +9.2         +5.2
+Drop (%)            0.36         0.26
+Clock slew (ps)     27.9         33.9 (TT)
+Clock skew (ps)     20.2         22.1
+Power (mW)          80.5         80.0
+Placed cells        60,038       60,078
+Wire length (um)    587,459      588,374
+==================  ===========  ===========
+
+Hold is the fast corner's. The deck ran on a sample of the windows, as in
+every run; the markers that the top's run found lay in windows that the
+lane's earlier runs had not drawn.
+
