@@ -149,8 +149,12 @@ $(BUILD)/$(LEVEL)_placed.def: $(RESULTS)/3_place.odb
 # clock tree and global route, where time allows
 cts: $(RESULTS)/4_cts.odb
 
+# the clock wires' settings where the level has them (the top)
+CTS_SETTINGS = CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING \
+	$(if $(CLOCK_WIRES_TCL),CLOCK_WIRE_STEP CLOCK_WIRE_BUFFER CLOCK_DELAY_SINKS CLOCK_DELAY_CELLS)
+
 $(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
-	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL)),CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING)
+	$(call content_stamp,$(STAMPS)/place.sha1 $(wildcard $(POST_CTS_TCL) $(CLOCK_WIRES_TCL)),$(CTS_SETTINGS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha1 $(RESULTS)/3_place.odb
 	$(ORFS) do-cts

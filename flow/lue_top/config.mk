@@ -69,8 +69,16 @@ export TNS_END_PERCENT = 100
 
 # clock tree, with repair after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/lue_top/cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The kit's 60 ps clock slew: repeaters on the clock port wires
+export CLOCK_WIRES_TCL = $(FLOW_DIR)/lue_top/clock_wires.tcl
+export CLOCK_WIRE_STEP ?= 100
+export CLOCK_WIRE_BUFFER = BUFx12_ASAP7_75t_L
+# useful skew: the ingress's ready registers clocked two small buffers later
+export CLOCK_DELAY_SINKS = u_ingress.ready_q$$_SDFF_PP0_ u_ingress.in_ready$$_SDFF_PP0_
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
 
 # final report, with resistance on the supply layers
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/lue_top/final_report.tcl
