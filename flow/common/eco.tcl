@@ -12,9 +12,6 @@ foreach corner $::env(CORNERS) {
 # The platform lays no metal fill, so the routed variant's 6_1_fill.odb is a
 # plain copy of it.
 read_db $::env(ROUTED_DB)
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -59,7 +56,15 @@ proc cell_place { inst } {
     list [[$inst getMaster] getName] [$inst getLocation]
 }
 
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints pick as they are read, so they are read on the
+# extracted wires. Read before them, they had picked another register, and
+# the ECO saw the input path to the ingress's ready registers 6 ps better
+# than the final report and sign-off do (top-a-28).
 extract_corners $spef
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 report_slack "before the ECO"
 
 # cells and connections before

@@ -10,6 +10,20 @@ foreach library $::env(EXTRA_LIBS) {
 }
 
 read_db $::env(DESIGN_DB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+proc stage_parasitics {} {
+    if { $::env(TIMING_STAGE) eq "final" } {
+        read_spef $::env(TIMING_SPEF)
+    } elseif { $::env(TIMING_STAGE) eq "grt" } {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints pick as they are read: the wires come first, or
+# the pick is made on clocks without wires.
+stage_parasitics
 if { $::env(TIMING_STAGE) ne "place" } {
     set ::clock_tree_built 1
 }
@@ -19,13 +33,8 @@ foreach sdc $::env(TIMING_SDC) {
 if { $::env(TIMING_STAGE) ne "place" } {
     set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if { $::env(TIMING_STAGE) eq "final" } {
-    read_spef $::env(TIMING_SPEF)
-} elseif { $::env(TIMING_STAGE) eq "grt" } {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+if { $::env(TIMING_STAGE) ne "final" } {
+    stage_parasitics
 }
 
 report_units
