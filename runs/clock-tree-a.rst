@@ -276,6 +276,99 @@ open, and the miss stands in ``signoff/pending`` under
 ``flow_clock_slew_lue_top-a``, which lets the test command's report pass
 while it is listed.
 
+
+Repeaters on the top's clock wires
+----------------------------------
+
+Runs top-a-18 to top-a-28 tried changes to the top's clock wires after the
+tree was built (``flow/lue_top/clock_wires.tcl``, sourced from the top's
+own ``flow/lue_top/cts.tcl``). Runs up to top-a-26 started from top-a-17's
+placement with the lane of lane-a-07; top-a-27 and top-a-28 were placed
+again with the lane of lane-a-08 (the lane's grid change of the fourth
+sign-off run). Slacks are the worst setup slack at SS from
+``flow/common/report_timing.tcl`` (ps), after the tree, at global route,
+and on the final layout after the timing ECO. Slews at global route come
+from a scratch session on the global route's estimated wires, which read
+higher than the extraction of the routed layout (on top-a-17, 254 and
+131 ps where the routed layout gave 189 and 104); final slews are those of
+``scripts/clock_tree_report.py`` on the routed layout.
+
+=========  ==================================================  ======  ======  ======  ===============================
+Run        Change                                              Tree    Global  Final   Clock slew (ps)
+                                                                       route
+=========  ==================================================  ======  ======  ======  ===============================
+top-a-17   none (the layout of the third and fourth sign-off   -7.4            +10.0   final: 189 (ring root), 118
+           runs)                                                                       (clk root), trunk 64 to 104
+top-a-18   a repeater every 50 um on every wire from a tree    -50.9
+           buffer to another that is longer, and on the
+           port wires (41)
+top-a-19   the tree builder's -distance_between_buffers 60,    -20.0
+           port repeaters every 60 um
+top-a-20   port repeaters every 100 um, fixed in the channel   -1.9    -34.2   +2.8    final: roots met (41.0 on the
+                                                                                       ring, ports 14 ps); trunk 64 to
+                                                                                       113 at 7 pins
+top-a-21   top-a-20 and a repeater every 70 um on the tree's   -52.9   -147.6
+           wires over 70 um (16 more)
+top-a-22   top-a-20 and one repeater halfway to every buffer   -33.1   -114.3          global route: trunk met, level 7
+           of the core tree's levels 1 to 3 (14 more)                                  at 65 to 72
+top-a-23   top-a-22 and the ingress ready registers clocked    -38.4
+           two buffers later
+top-a-24   top-a-20 with BUFx16f and BUFx24 for the tree, and  -28.3   -123.7          global route: trunk 75 to 101
+           the ingress delay of top-a-23
+top-a-25   top-a-24 and the tree builder's -max_slew 40        -20.7   -80.6           global route: trunk 79 to 87
+top-a-26   top-a-20; tree buffers over 90 um from their        -34.7           -5.8    final: all met, worst 59.4 at
+           driver moved halfway to their loads, drivers of                             ``clkbuf_1_0_0_clk/A``
+           wires over 60 um made BUFx24 (9 moved, 15 sized)
+top-a-27   top-a-26 at 70 um, the tree evened out again        -47.6           -88.4
+           (repair_clock_tree), lane-a-08
+top-a-28   top-a-20's change alone, lane-a-08                  -33.0           -13.4
+top-a-29   top-a-28 and the ingress's two ready registers      -22.8           -6.7    final: roots met (ports 14.2
+           clocked two BUFx2 later (``CLOCK_DELAY_SINKS``)                             ps, ring 43.9); one trunk pin,
+                                                                                       70.8 at ``clkbuf_1_0_0_clk/A``
+=========  ==================================================  ======  ======  ======  ===============================
+
+What each showed:
+
+* The port's driving cell (BUFx4 in the constraints) had driven the whole
+  190 to 245 um from the north edge to the root. A BUFx12 two microns
+  inside the edge, and one or two more along the channel (top-a-20), take
+  both roots well under 60 ps, and every register and lane sits behind
+  them, so they add the same latency everywhere. The 5% derates count that
+  latency on both sides of a port path, so the step is 100 um, not 50.
+* The channels between the lanes carry a hard placement blockage. In
+  top-a-19 the legalizer moved the port repeaters out of the channel to the
+  spine, beside the root, where they did nothing. They now stand fixed on
+  the channel's rows, with the blockage cut back around each.
+* The tree builder did not keep -distance_between_buffers: "rows lie too far
+  apart, or the tree would be too large. Cells stand up to 123 um apart"
+  (CTS-0945).
+* Repeaters inside the tree after it is built change the delays that the
+  builder balanced. Only on the long wires (top-a-18, top-a-21), the ingress
+  registers' branch came 50 to 70 ps before the mean arrival from which the
+  west ports' budget counts, and the input path to ``u_ingress.in_ready``
+  lost 20 to 45 ps. One on every branch of levels 1 to 3 (top-a-22) brought
+  the trunk under the limit at global route, but the branches' wire delays
+  no longer matched, and paths from the ingress to the down bus lost 61 ps
+  to skew. Clocking the two ingress ready registers later (top-a-23) moved
+  the worst path to the inverter's multiplier, 38 ps short.
+* Larger buffers in the tree's list (top-a-24) do not shorten the wires, and
+  ``-max_slew`` (top-a-25) aims only at the registers' clock pins. Both
+  left the trunk at 75 to 101 ps at global route and lost setup.
+* Moving the far buffers and sizing up their drivers (top-a-26) met the
+  slew everywhere, with 0.6 ps to spare, but the final layout missed setup
+  by 5.8 ps on the ingress and the round sums, and an ECO with a 40 ps
+  margin won nothing. With the tree evened out again and the new lane
+  (top-a-27), the down bus missed by 88 ps.
+
+So only top-a-20's port repeaters are kept, with the ingress's later clock
+(top-a-29, the layout of the top's fifth sign-off run). On that layout one
+pin of the trunk is over the limit, 70.8 ps at ``clkbuf_1_0_0_clk/A`` at the
+end of the 116 um wire from the root; the other trunk pins now meet. At SS
+the top's registers see 456.4 to 526.0 ps of insertion (the two delayed
+ready registers are the latest) and the lanes' pins 301.7 to 324.0 ps. The
+trunk pin stays open: it needs a tree built with repeaters that it balances
+itself, or a trunk of its own drawn before the tree.
+
 Not measured
 ------------
 

@@ -285,6 +285,66 @@ did not bring the root's slew under 60 ps and cost 35 ps on the input path
 to ``u_ingress.in_ready``, so top-a-17 rebuilt top-a-15's layout from the
 same inputs and gave the same figures.
 
+
+New lane, clock wires and closure
+---------------------------------
+
+The lane's grid change after the top's fourth sign-off run (lane-a-08) gave
+the top new lane views, so the top was placed and routed again. These runs
+all start from that placement (+31.2 ps at SS); the clock-wire changes among
+them are described in ``runs/clock-tree-a.rst``.
+
+=========  ===============================================  ======  ======  ======  ======
+Run        Change                                           Tree    Routed  After   Hold
+                                                                            ECO
+=========  ===============================================  ======  ======  ======  ======
+top-a-27   the trunk's far buffers moved and sized up, the  -47.6           -88.4
+           tree evened out again
+top-a-28   repeaters on the clock port wires                -33.0   -56.9   -13.4   +26.4
+top-a-29   top-a-28, the ingress's two ready registers      -22.8   -66.6   -6.7    +26.5
+           clocked two buffers later, and the ECO reading
+           the constraints on its extracted wires
+top-a-30   top-a-29 with an ECO margin of 30 ps and the     -22.8   -66.6   -26.2
+           ECO's repair pricing the period at 20
+top-a-31   top-a-29 with the repairs after the tree and at  +9.8    -59.8   -32.4
+           global route pricing the period at 20
+top-a-32   top-a-31 and room for long late nets at global   +9.8    -59.8   -32.4
+           route
+top-a-33   top-a-29 and room for long late nets at global   -22.8   -76.7   -22.1
+           route
+top-a-34   top-a-29 and a second ECO round that changes a   -22.8   -66.6   -16.9
+           few cells at a time and moves no others
+=========  ===============================================  ======  ======  ======  ======
+
+Slacks are the worst setup slack at SS in ps (hold at SS after the ECO), from
+``flow/common/report_timing.tcl`` after the tree and from the ECO's own
+extraction after routing and after the ECO.
+
+* The ECO had read the constraints before extracting, and the port budgets'
+  reference register that the constraints pick as they are read was then
+  picked without wires. In top-a-28 the ECO saw the input path to the
+  ingress's ready registers at -7.6 ps and the final report at -13.5 ps.
+  It now reads them on its extracted wires, and both agree. The final timing
+  report (``make timing_final``) reads them on the layout's wires too.
+* The ready registers' leaf arrives about 70 ps before the mean arrival from
+  which the west ports' 405 ps budget counts. Two BUFx2 ahead of their clock
+  pins (``CLOCK_DELAY_SINKS``) take them off the list of misses; what they
+  launch has over 130 ps to spare.
+* What is left are paths into the down bus's registers at the spine's
+  centre: from the ingress (``beat_valid`` through the mux select) and from
+  the sum path (``total_data``), each over 350 um through a dozen buffers.
+* Each further change cost more than it won. The repairs' price on area
+  (``set_opt_config -area_per_period 20``) took the tree step to +9.8 ps,
+  but the routed layout and the ECO came out worse; room for long late nets
+  changed nothing at that price and cost 10 ps at the default one; each
+  second ECO round, whole (-14.2 ps in top-a-29) or narrow (top-a-34), lost
+  ground as its rerouted wires came out longer than estimated; and a first
+  three-round try stopped when its third round's router left 1,636
+  violations, which the extraction then refused as shorts.
+
+So the top is built as top-a-29. Its figures after the ECO and the sign-off
+run on it are in ``runs/top-a-signoff.rst``.
+
 Not checked
 -----------
 
