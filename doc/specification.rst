@@ -392,3 +392,14 @@ lane's port budgets then hold at both levels, half a period each way
 timing across the levels shows what is left. The ring clock enters on the
 north edge beside ``clk`` and feeds only the ring node in the south row's
 central channel.
+
+Each clock's wire down the channel has a BUFx12 two microns inside the
+port and repeaters every 100 um or less, fixed on the channel's rows, so
+that no stage drives more than 100 um; the port's driving cell alone had
+left 118 and 189 ps of slew at the roots. The two registers of the
+ingress's ready flag (``u_ingress.ready_q`` and ``u_ingress.in_ready``) take
+their clock through two small buffers after their leaf, since the input bus
+reaches them through about fifteen levels of logic within the west ports'
+405 ps and their leaf arrives before the mean arrival from which that budget
+counts. The kit allows 60 ps of slew anywhere in a clock network; the top's
+trunk has one pin over it (see the README's open items).
