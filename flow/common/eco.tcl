@@ -143,7 +143,18 @@ if { ![design_is_routed -verbose] } {
     error "nets are left unrouted after the ECO"
 }
 
-# fill and supplies
+# Fill and supplies. The hard placement blockages (the top's channels
+# between the lanes) have kept logic out; they go now, so that filler fills
+# the channels' rows too, and the clock port wires' repeaters there reach
+# the rows' end taps through the fillers' wells. Empty rows had left five
+# of their n-wells without a tap (sign-off's well check on top-a-29), and a
+# tap placed beside each before routing cost 17 ps of setup to the changed
+# routes (top-a-35).
+foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
