@@ -361,7 +361,8 @@ What each showed:
   (top-a-27), the down bus missed by 88 ps.
 
 So only top-a-20's port repeaters are kept, with the ingress's later clock
-(top-a-29, the layout of the top's fifth sign-off run). On that layout one
+(top-a-29, and top-a-36 with the same routes, the layout of the top's sixth
+sign-off run). On top-a-36 one
 pin of the trunk is over the limit, 70.8 ps at ``clkbuf_1_0_0_clk/A`` at the
 end of the 116 um wire from the root; the other trunk pins now meet. At SS
 the top's registers see 456.4 to 526.0 ps of insertion (the two delayed

@@ -184,3 +184,33 @@ windows, none of them on that edge. The lane's power grid now leaves out
 the supply vias within 0.2 um of a memory's pin edge
 (``flow/lue_lane/pdn_pin_edges.tcl``, 153 vias of the lane's grid); every
 rail keeps the vias of its other straps.
+
+Fifth run
+---------
+
+The fifth whole run (``-j 10 --record``, from 10:01 on 26 December, commit
+48d121c) took top-a-29: the top placed and routed again on the lane of
+lane-a-08, with repeaters on the clock port wires and the ingress's ready
+registers clocked later. It was stopped after 23 minutes, once LVS had
+failed, so that the layout could be mended at once:
+
+::
+
+    PASS  slack        36 of 36 items passed, 765 s
+    PASS  gatesim      24 of 24 items passed, 824 s
+    PASS  mutants      2 of 2 items passed, 1183 s
+    FAIL  lvs          6 of 7 items passed, 1355 s
+            fail wells: 5 n-wells reach no tap (fill every row): 352.296,279.5175 um, 352.08,341.0775 um, 352.296,358.8975 um, 352.08,438.1425 um, 353.052,438.1425 um
+
+Setup and hold passed at every corner in both modes on sign-off's own
+extraction, where the flow's final report had read -6.7 ps at SS. The five
+n-wells are the clock port wires' repeaters in the north row's central
+channel. The channel's rows carry a hard placement blockage, which also
+kept the filler out, so the repeaters stood alone in rows whose only taps
+are at their ends. A tap beside each repeater before routing (top-a-35) cost
+17 ps of setup to the changed routes, so instead the ECO now drops the hard
+blockages before it fills, and the channels' rows are filled after routing
+(top-a-36): the routes and the timing are those of top-a-29, and 518
+fillers stand in the channel's rows around the first repeater. ir, drc,
+levels and the rest had not run.
+

@@ -314,6 +314,10 @@ top-a-33   top-a-29 and room for long late nets at global   -22.8   -76.7   -22.
            route
 top-a-34   top-a-29 and a second ECO round that changes a   -22.8   -66.6   -16.9
            few cells at a time and moves no others
+top-a-35   top-a-29 and a well tap beside each clock port   -22.8   -73.0   -23.4   +26.4
+           repeater, placed with it after the tree
+top-a-36   top-a-29, with the channels' rows filled by the  -22.8   -66.6   -6.7    +26.5
+           ECO after routing
 =========  ===============================================  ======  ======  ======  ======
 
 Slacks are the worst setup slack at SS in ps (hold at SS after the ECO), from
@@ -342,8 +346,11 @@ extraction after routing and after the ECO.
   three-round try stopped when its third round's router left 1,636
   violations, which the extraction then refused as shorts.
 
-So the top is built as top-a-29. Its figures after the ECO and the sign-off
-run on it are in ``runs/top-a-signoff.rst``.
+So the top is built as top-a-29, and as top-a-36 once sign-off's well check
+had found the clock port repeaters alone in the channel's empty rows (see
+``runs/top-a-signoff.rst``, fifth run): top-a-36 has the same routes and
+timing, with the channels' rows filled after routing. Its sign-off run is
+in the same record.
 
 Not checked
 -----------
