@@ -66,6 +66,17 @@ top-a-15    ECO           +10.0       0           +25.2     5,874 edges      0  
 top-a-16    ECO           -25.1       not read    +24.5     not recorded     not read not recorded
 top-a-17    ECO           +10.0       0           +25.2     5,874 edges      0        268,161
 top-b-04    ECO           -44.0       not read    +19.4     58,497 edges     0        241,621
+lane-a-08   routed        +22.5       0           +15.2     649 edges        0        18,304
+top-a-27    ECO           -88.4       not read    +20.0     not recorded     0        not recorded
+top-a-28    ECO           -13.4       not read    +26.4     not recorded     0        not recorded
+top-a-29    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
+top-a-30    ECO           -26.2       not read    not read  7,042 edges      not read not recorded
+top-a-31    ECO           -32.4       not read    +26.0     not recorded     0        not recorded
+top-a-32    ECO           -32.4       not read    +26.0     not recorded     0        not recorded
+top-a-33    ECO           -22.1       not read    not read  not recorded     0        not recorded
+top-a-34    ECO           -16.9       not read    not read  7,042 edges      not read not recorded
+top-a-35    ECO           -23.4       not read    +26.4     not recorded     0        not recorded
+top-a-36    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
@@ -74,12 +85,18 @@ after the flow's hold repair. A routed row gives the final layout's slack at
 the slow corner with the flow's own extraction (``make timing_final``). Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
 
-Runs lane-a-07 and top-a-17 are the latest of revision A, both routed with
-no router violation. The lane (52,212 cells and 10,004 registers at
-synthesis) passed its whole sign-off run. The top (78,184 cells and 17,177
-registers at synthesis, 108,995 placed) meets at SS with +10.0 ps after its
-timing ECO; its sign-off runs are in ``top-a-signoff.rst``. SLVT stands at
-14.7% of the lane's cells, 18.4% of the top's and 15.4% of the block's.
+Runs lane-a-08 and top-a-36 are the latest of revision A, both routed with
+no router violation. The lane (52,220 cells and 10,004 registers at
+synthesis, 60,078 placed) passed its seventh whole sign-off run. The top
+(72,228 cells and 17,177 registers at synthesis, 107,735 placed) misses by
+6.7 ps at SS in the flow's own extraction after its timing ECO, on six paths
+into the down bus, and met setup and hold at every corner on sign-off's
+extraction in its fifth run (``top-a-signoff.rst``). SLVT stands at 12.9% of
+the lane's cells, 18.9% of the top's and 14.0% of the block's. The runs
+from top-a-18 to top-a-36 are described in ``clock-tree-a.rst`` and
+``top-a.rst``; the ECO rows give the flow's own final figures, and "not
+read" where the run was judged before its final report or its report was
+not kept.
 Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up
 path chained along the spine; top-a-07 missed by 23.0 ps at global route.
 
