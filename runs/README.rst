@@ -67,15 +67,15 @@ top-a-16    ECO           -25.1       not read    +24.5     not recorded     not
 top-a-17    ECO           +10.0       0           +25.2     5,874 edges      0        268,161
 top-b-04    ECO           -44.0       not read    +19.4     58,497 edges     0        241,621
 lane-a-08   routed        +22.5       0           +15.2     649 edges        0        18,304
-top-a-27    ECO           -88.4       not read    +20.0     not recorded     0        not recorded
-top-a-28    ECO           -13.4       not read    +26.4     not recorded     0        not recorded
+top-a-27    ECO           -88.4       not read    +20.0     not recorded     not read not recorded
+top-a-28    ECO           -13.4       not read    +26.4     not recorded     not read not recorded
 top-a-29    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
 top-a-30    ECO           -26.2       not read    not read  7,042 edges      not read not recorded
-top-a-31    ECO           -32.4       not read    +26.0     not recorded     0        not recorded
-top-a-32    ECO           -32.4       not read    +26.0     not recorded     0        not recorded
-top-a-33    ECO           -22.1       not read    not read  not recorded     0        not recorded
+top-a-31    ECO           -32.4       not read    +26.0     not recorded     not read not recorded
+top-a-32    ECO           -32.4       not read    +26.0     not recorded     not read not recorded
+top-a-33    ECO           -22.1       not read    not read  not recorded     not read not recorded
 top-a-34    ECO           -16.9       not read    not read  7,042 edges      not read not recorded
-top-a-35    ECO           -23.4       not read    +26.4     not recorded     0        not recorded
+top-a-35    ECO           -23.4       not read    +26.4     not recorded     not read not recorded
 top-a-36    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
