@@ -36,6 +36,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POWER_PIN_LAYER = M9
 
+# The lane's own settings, empty here: a make run that builds both levels
+# reads the lane's settings first and would pass them on to the top (the
+# lane's memory pin-edge step then stopped at the top's floorplan).
+export POST_PDN_TCL =
+export PDN_PIN_EDGE_CLEAR =
+export PIN_LAYERS =
+
 # floorplan hooks
 export IO_CONSTRAINTS = $(FLOW_DIR)/lue_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/lue_top/macros.tcl
