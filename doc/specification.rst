@@ -400,6 +400,8 @@ left 118 and 189 ps of slew at the roots. The two registers of the
 ingress's ready flag (``u_ingress.ready_q`` and ``u_ingress.in_ready``) take
 their clock through two small buffers after their leaf, since the input bus
 reaches them through about fifteen levels of logic within the west ports'
-405 ps and their leaf arrives before the mean arrival from which that budget
-counts. The kit allows 60 ps of slew anywhere in a clock network; the top's
+405 ps, whose budget counts from the register nearest the mean clock
+arrival; the on-chip derates take that reference late and the capture early.
+That puts them 54.8 ps after the mean, beyond the 5% of the period that
+sign-off allows registers at ports (see the README's open items). The kit allows 60 ps of slew anywhere in a clock network; the top's
 trunk has one pin over it (see the README's open items).

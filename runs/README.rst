@@ -77,6 +77,7 @@ top-a-33    ECO           -22.1       not read    not read  not recorded     not
 top-a-34    ECO           -16.9       not read    not read  7,042 edges      not read not recorded
 top-a-35    ECO           -23.4       not read    +26.4     not recorded     not read not recorded
 top-a-36    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
+top-a-37    ECO           -44.3       not read    +26.5     not recorded     not read not recorded
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are

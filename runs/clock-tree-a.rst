@@ -344,9 +344,9 @@ What each showed:
   (CTS-0945).
 * Repeaters inside the tree after it is built change the delays that the
   builder balanced. Only on the long wires (top-a-18, top-a-21), the ingress
-  registers' branch came 50 to 70 ps before the mean arrival from which the
-  west ports' budget counts, and the input path to ``u_ingress.in_ready``
-  lost 20 to 45 ps. One on every branch of levels 1 to 3 (top-a-22) brought
+  registers' branch came earlier against the register from which the west
+  ports' budget counts, and the input path to ``u_ingress.in_ready`` lost 20
+  to 45 ps. One on every branch of levels 1 to 3 (top-a-22) brought
   the trunk under the limit at global route, but the branches' wire delays
   no longer matched, and paths from the ingress to the down bus lost 61 ps
   to skew. Clocking the two ingress ready registers later (top-a-23) moved

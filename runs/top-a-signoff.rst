@@ -214,3 +214,35 @@ blockages before it fills, and the channels' rows are filled after routing
 fillers stand in the channel's rows around the first repeater. ir, drc,
 levels and the rest had not run.
 
+Sixth run
+---------
+
+The sixth whole run (``-j 10 --record``, from 10:42 on 26 December, commit
+890a92f) took top-a-36: top-a-29's routes with the channels' rows filled
+after routing. It was stopped after 49 minutes, in the rule deck (171 of 639
+windows), once the clock check had failed:
+
+::
+
+    PASS  slack        36 of 36 items passed, 810 s
+    PASS  mutants      2 of 2 items passed, 1242 s
+    OPEN  ir           0 of 2 items passed, 1465 s
+            fail drop/VDD: 3.9493 % (at most 1.5), 27.6 mV at u_lane_5 (440.874, 93.873) [open: tool: ...]
+            fail drop/VSS: 4.6019 % (at most 1.5), 32.2 mV at u_lane_5 (440.874, 94.257) [open: tool: ...]
+    PASS  lvs          7 of 7 items passed, 1552 s
+    PASS  constrained  19 of 19 items passed, 2087 s
+    FAIL  clocks       15 of 16 items passed, 2087 s
+            fail port_skew/func/SS/clk: 0.054805 ns (at most 0.04505), u_ingress.ready_q$_SDFF_PP0_/CLK at 0.5209, mean 0.4661; 2 of 880 port registers over
+    PASS  routing      6 of 6 items passed, 2420 s
+
+The filled channels cured the wells. The clock check holds every register
+at a port within 5% of the period of the mean clock arrival, and the two
+BUFx2 ahead of the ingress's ready registers had put them 54.8 ps after
+it. With one BUFx2 (top-a-37) the down bus missed by 44.3 ps after the
+ECO, so top-a-36 stands and the port skew is open, listed in
+``signoff/pending``. The drop analysis still lumps
+the lanes' currents (its row stays open under 'tool:'); without the lanes'
+centre nodes the top's own check reads 1.549% on VDD and 1.483% on VSS
+(``make top_drop``), so VDD stays over 1.5% at a node on the spine's edge in
+line with lane 2's centre (262.2, 249.75 um).
+

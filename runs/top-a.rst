@@ -318,6 +318,8 @@ top-a-35   top-a-29 and a well tap beside each clock port   -22.8   -73.0   -23.
            repeater, placed with it after the tree
 top-a-36   top-a-29, with the channels' rows filled by the  -22.8   -66.6   -6.7    +26.5
            ECO after routing
+top-a-37   top-a-36 with one BUFx2 ahead of the ready       -38.5   -78.9   -44.3   +26.5
+           registers' clock
 =========  ===============================================  ======  ======  ======  ======
 
 Slacks are the worst setup slack at SS in ps (hold at SS after the ECO), from
@@ -330,10 +332,16 @@ extraction after routing and after the ECO.
   ingress's ready registers at -7.6 ps and the final report at -13.5 ps.
   It now reads them on its extracted wires, and both agree. The final timing
   report (``make timing_final``) reads them on the layout's wires too.
-* The ready registers' leaf arrives about 70 ps before the mean arrival from
-  which the west ports' 405 ps budget counts. Two BUFx2 ahead of their clock
-  pins (``CLOCK_DELAY_SINKS``) take them off the list of misses; what they
-  launch has over 130 ps to spare.
+* The west ports' 405 ps budget counts from the register whose clock
+  arrives nearest the mean, and the constraints' 5% derates take that
+  reference late and the ready registers' capture early, some 50 ps apart on
+  a 500 ps tree. Two BUFx2 ahead of their clock pins (``CLOCK_DELAY_SINKS``)
+  took them off the list of misses; what they launch has over 130 ps to
+  spare. Sign-off's clock check then found them 54.8 ps after the mean,
+  where it allows 5% of the period to registers at ports (top-a-36, sixth
+  run). With one BUFx2 (top-a-37) the routes came out otherwise and the
+  down bus missed by 44.3 ps after the ECO, so top-a-36 stands and the port
+  skew is open.
 * What is left are paths into the down bus's registers at the spine's
   centre: from the ingress (``beat_valid`` through the mux select) and from
   the sum path (``total_data``), each over 350 um through a dozen buffers.
