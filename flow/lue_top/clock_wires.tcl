@@ -181,12 +181,16 @@ proc clock_wire_repeaters {} {
 }
 
 # Useful skew for the ingress. Its ready registers take the input bus
-# through about fifteen levels of logic within the west ports' 405 ps, and
-# their leaf of the tree arrives about 70 ps before the mean arrival from
-# which that budget counts; the derates widen that. They missed setup by
-# 13.5 ps after three ECO rounds (top-a-28), while what they launch had over
-# 130 ps to spare. The registers that CLOCK_DELAY_SINKS names get their clock
-# through the cells of CLOCK_DELAY_CELLS in series, placed beside them.
+# through about fifteen levels of logic within the west ports' 405 ps, whose
+# budget counts from the register nearest the mean clock arrival; with the
+# constraints' 5% derates that reference is taken late and the capture early,
+# some 50 ps apart on a 500 ps tree. They missed setup by 13.5 ps after the
+# ECO (top-a-28), while what they launch had over 130 ps to spare. The
+# registers that CLOCK_DELAY_SINKS names get their clock through the cells of
+# CLOCK_DELAY_CELLS in series, placed beside them. Two BUFx2 put them 54.8 ps
+# after the mean at sign-off, beyond the 5% of the period that it allows
+# registers at ports (top-a-36); with one the routes came out otherwise and
+# the down bus missed by 44 ps (top-a-37). That skew is open.
 proc clock_delay_sinks {} {
     if { ![info exists ::env(CLOCK_DELAY_SINKS)] || $::env(CLOCK_DELAY_SINKS) == "" } {
         return
