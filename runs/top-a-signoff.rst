@@ -246,3 +246,33 @@ centre nodes the top's own check reads 1.549% on VDD and 1.483% on VSS
 (``make top_drop``), so VDD stays over 1.5% at a node on the spine's edge in
 line with lane 2's centre (262.2, 249.75 um).
 
+Seventh run
+-----------
+
+The seventh whole run (``signoff run signoff/lue_top.toml -j 11 --record``,
+11:47 to 13:04 on 26 December, commit af516ae) took top-a-36, rebuilt from
+that commit's flow to the same files, and ran to its verdict:
+
+::
+
+    PASS  slack        36 of 36 items passed, 918 s
+    PASS  mutants      2 of 2 items passed
+    OPEN  ir           0 of 2 items passed, 1563 s
+            fail drop/VDD: 3.9493 % (at most 1.5), 27.6 mV at u_lane_5 (440.874, 93.873) [open: tool: ...]
+            fail drop/VSS: 4.6019 % (at most 1.5), 32.2 mV at u_lane_5 (440.874, 94.257) [open: tool: ...]
+    PASS  lvs          7 of 7 items passed, 1685 s
+    OPEN  clocks       15 of 16 items passed, 2113 s
+            fail port_skew/func/SS/clk: 0.054805 ns (at most 0.04505), u_ingress.ready_q$_SDFF_PP0_/CLK at 0.5209, mean 0.4661; 2 of 880 port registers over [open: ...]
+    PASS  routing      6 of 6 items passed, 2263 s
+    PASS  drc          3 of 3 items passed, 4587 s
+            note: the deck ran on 639 of the die's 3195 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN lue_top-a (not signed off): 27 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met with 3.9 ps at SS and hold with 10.0 ps at FF, on sign-off's
+extraction, where the flow's own final report reads -6.7 ps of setup. Both
+failures are the open rows of ``signoff/pending``: the drop analysis's
+lumped lane nodes, and the two ingress ready registers 54.8 ps after the
+mean clock arrival. Its figures are in ``runs/signoff.csv``.
+
