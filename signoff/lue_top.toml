@@ -34,6 +34,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The ingress's two ready registers take their clock through two BUFx2 after
+# their leaf, for the input path from in_valid and in_data through the
+# crossbar's lane check (specification, section "Clock tree").
+[[timing.offset]]
+name = ["u_ingress.ready_q$_SDFF_PP0_", "u_ingress.in_ready$_SDFF_PP0_"]
+reason = "clocked later on purpose for the input path of in_ready; the port budgets are still met against the mean arrival"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]

@@ -82,6 +82,35 @@ foreach net [$block getNets] {
 # repair
 remove_fillers
 global_route -start_incremental
+
+# Repeaters on the clock root's branches. The root drives each branch over
+# one wire, and the longest, 116 um, left 70.8 ps of slew at its end at SS
+# (top-a-36). Each branch gets a repeater halfway: BUFx12 where the branch is
+# longer than ECO_TRUNK_LONG um and BUFx8 where it is shorter, so that both
+# add about the same delay and the halves of the tree stay as balanced.
+set clock_rule [$block findNonDefaultRule CTS_NDR_0]
+foreach root $::env(ECO_TRUNK_ROOTS) {
+    set driver [[$block findInst $root] findITerm Y]
+    lassign [$driver getAvgXY] found x0 y0
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x1 y1
+        set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 }]
+        set cell [expr { $length > $::env(ECO_TRUNK_LONG) ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L" }]
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set location [list [expr { ($x0 + $x1) / 2000.0 }] [expr { ($y0 + $y1) / 2000.0 }]]
+        set repeater [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
+            -buffer_name trunk_repeater -net_name trunk_wire]
+        [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet] setNonDefaultRule $clock_rule
+        puts [format "trunk repeater %s (%s) before %s, branch %.1f um" [get_full_name $repeater] $cell $pin $length]
+    }
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -161,6 +190,35 @@ check_placement
 
 extract_corners $spef
 report_slack "after the ECO"
+
+# Threshold swaps. A cell swapped for another threshold voltage keeps its
+# footprint and pins, so the routes stand and the extraction holds. The
+# paths that still miss take swaps along the path, then at their capture
+# registers, whose setup time is shorter in SLVT, then along the path again.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
+    -setup_margin $::env(ECO_VT_MARGIN)
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+    set register [get_property [get_property $path endpoint] instance]
+    set cell [get_name [get_property $register liberty_cell]]
+    if { [regexp {^(SDFH.*_ASAP7_75t_)(L|R)$} $cell -> stem flavour] } {
+        replace_cell [get_full_name $register] ${stem}SL
+        puts "capture register [get_full_name $register]: $cell to ${stem}SL"
+    }
+}
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
+    -setup_margin $::env(ECO_VT_MARGIN)
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient]] } {
+        error "threshold swaps moved or added $name"
+    }
+}
+report_slack "after the threshold swaps"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
