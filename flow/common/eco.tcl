@@ -15,6 +15,10 @@ read_db $::env(ROUTED_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
+# the level's own global-route settings, as its route had them
+foreach hook $::env(ECO_GRT_TCL) {
+    source $hook
+}
 
 set block [ord::get_db_block]
 set spef $::env(OBJECTS_DIR)/5_eco.spef
@@ -85,9 +89,9 @@ global_route -start_incremental
 
 # Repeaters on the clock root's branches. The root drives each branch over
 # one wire, and the longest, 116 um, left 70.8 ps of slew at its end at SS
-# (top-a-36). Each branch gets a repeater halfway: BUFx12 where the branch is
-# longer than ECO_TRUNK_LONG um and BUFx8 where it is shorter, so that both
-# add about the same delay and the halves of the tree stay as balanced.
+# (top-a-36). Where a branch is longer than ECO_TRUNK_LONG um, each branch
+# gets a repeater halfway: BUFx12 on the long ones and BUFx8 on the others,
+# so that both add about the same delay and the tree stays as balanced.
 set clock_rule [$block findNonDefaultRule CTS_NDR_0]
 foreach root $::env(ECO_TRUNK_ROOTS) {
     set driver [[$block findInst $root] findITerm Y]
@@ -97,6 +101,15 @@ foreach root $::env(ECO_TRUNK_ROOTS) {
         if { [$iterm isInputSignal] } {
             lappend loads $iterm
         }
+    }
+    set longest 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x1 y1
+        set longest [expr { max($longest, abs($x1 - $x0) + abs($y1 - $y0)) }]
+    }
+    if { $longest / 1000.0 <= $::env(ECO_TRUNK_LONG) } {
+        puts [format "trunk of %s: no branch over %s um" $root $::env(ECO_TRUNK_LONG)]
+        continue
     }
     foreach iterm $loads {
         lassign [$iterm getAvgXY] found x1 y1

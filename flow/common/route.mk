@@ -12,7 +12,9 @@ FINAL_DIR = $(BUILD)/final
 # the counter banks' straps and pin access are the lane's alone
 GRT_PRE_TCL_lue_lane = $(ROOT)/flow/common/route_bank_straps.tcl
 ROUTE_PRE_TCL_lue_lane = $(ROOT)/flow/common/route_pin_access.tcl
-GRT_PRE_TCL = $(GRT_PRE_TCL_$(LEVEL))
+# revision B's top: less held back on the upper layers in its narrower spine
+GRT_PRE_TCL_lue_top_b = $(ROOT)/flow/lue_top/route_spine.tcl
+GRT_PRE_TCL = $(or $(GRT_PRE_TCL_$(LEVEL)_$(REVISION)),$(GRT_PRE_TCL_$(LEVEL)))
 ROUTE_PRE_TCL = $(ROUTE_PRE_TCL_$(LEVEL))
 ROUTE_HOOKS = $(GRT_PRE_TCL) $(ROUTE_PRE_TCL)
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN \
