@@ -402,6 +402,13 @@ their clock through two small buffers after their leaf, since the input bus
 reaches them through about fifteen levels of logic within the west ports'
 405 ps, whose budget counts from the register nearest the mean clock
 arrival; the on-chip derates take that reference late and the capture early.
-That puts them 54.8 ps after the mean, beyond the 5% of the period that
-sign-off allows registers at ports (see the README's open items). The kit allows 60 ps of slew anywhere in a clock network; the top's
-trunk has one pin over it (see the README's open items).
+That puts them about 55 ps after the mean, beyond the 5% of the period that
+sign-off allows registers at ports, so sign-off lists them as registers
+clocked apart for pin timing, and every port budget is still met against
+the mean arrival. The kit allows 60 ps of slew anywhere in a clock network.
+The tree builder drives each branch of the root over one wire, 116 um long
+on the west side, so the timing ECO puts a repeater halfway along each
+branch (a BUFx12 on the long one and a BUFx8 on the short one, which add
+about the same delay). After the ECO's route, cells on the paths that still
+miss are swapped to SLVT, and so are their capture registers, since a swap
+keeps the footprint and the routes.

@@ -78,6 +78,12 @@ top-a-34    ECO           -16.9       not read    not read  7,042 edges      not
 top-a-35    ECO           -23.4       not read    +26.4     not recorded     not read not recorded
 top-a-36    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
 top-a-37    ECO           -44.3       not read    +26.5     not recorded     not read not recorded
+lane-b-07   routed        +14.6       0           +16.6     1,008 edges      0        18,333
+top-b-05    routed        -63.5       not read    not read  57,822 edges     0        not recorded
+top-b-05    ECO           failed      failed      failed    57,822 edges     800      not recorded
+top-b-06    global route  -3.7        -0.011      met       4,049 edges      not run  241,543
+top-b-06    ECO           +14.0       0           +24.4     4,049 edges      0        241,927
+top-a-38    ECO           +0.4        0           +23.6     7,042 edges      0        268,162
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are

@@ -325,6 +325,9 @@ top-a-28   top-a-20's change alone, lane-a-08                  -33.0           -
 top-a-29   top-a-28 and the ingress's two ready registers      -22.8           -6.7    final: roots met (ports 14.2
            clocked two BUFx2 later (``CLOCK_DELAY_SINKS``)                             ps, ring 43.9); one trunk pin,
                                                                                        70.8 at ``clkbuf_1_0_0_clk/A``
+top-a-38   top-a-36's routes; in the ECO, a repeater halfway   -22.8           +0.38   final: all met, worst 56.1 at a
+           along each branch of the clock root, and threshold                          leaf, trunk 39.6 at
+           swaps after the ECO's route                                                 ``clkbuf_1_0_0_clk/A``
 =========  ==================================================  ======  ======  ======  ===============================
 
 What each showed:
@@ -367,8 +370,31 @@ pin of the trunk is over the limit, 70.8 ps at ``clkbuf_1_0_0_clk/A`` at the
 end of the 116 um wire from the root; the other trunk pins now meet. At SS
 the top's registers see 456.4 to 526.0 ps of insertion (the two delayed
 ready registers are the latest) and the lanes' pins 301.7 to 324.0 ps. The
-trunk pin stays open: it needs a tree built with repeaters that it balances
-itself, or a trunk of its own drawn before the tree.
+trunk pin stayed open there.
+
+Top-a-38 mends it in the ECO on the routed database
+(``flow/common/eco.tcl``), ahead of the ECO's repair: the root's two branches
+each get a repeater halfway along, a BUFx12 on the west branch (116.3 um)
+and a BUFx8 on the east one (70.9 um), whose smaller cell drives the shorter
+wire in about the same time. At SS, from the ECO's extraction:
+
+==========================  ===============  ===============
+Pin                         top-a-36 (ps)    top-a-38 (ps)
+==========================  ===============  ===============
+``clkbuf_1_0_0_clk/A``      70.8, at 611.5   39.6, at 655.6
+``clkbuf_1_1_0_clk/A``      56.8, at 604.5   27.8, at 646.2
+west repeater input                          47.4
+==========================  ===============  ===============
+
+Each pin shows its slew and then its arrival. Both halves come about 44 ps
+later, the west one 2.4 ps more than the east, and every register and lane
+pin sits below the root, so the port budgets, which count from the mean
+arrival, move with them. The clock-tree report of the final layout
+(``make clock_tree ECO=1``) finds no pin over 60 ps at SS: the worst is
+56.1 ps at ``clkbuf_leaf_362_clk/A``, and insertion at the top's registers
+runs from 484.8 to 557.0 ps. Wide wires on the root net (twice the width and
+spacing, without repeaters) were tried first in scratch runs and came out at
+82.7 ps, since the router took the net round on lower layers.
 
 Not measured
 ------------

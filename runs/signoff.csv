@@ -19,17 +19,17 @@ lue_top-a,bench_count_queries_per_cycle,8
 lue_top-a,bench_cycles,20127
 lue_top-a,bench_inverse_interval_cycles,7
 lue_top-a,bench_inverse_latency_cycles,570
-lue_top-a,cell_area_um2,14667.4
+lue_top-a,cell_area_um2,14666.6
 lue_top-a,core_area_um2,308808
 lue_top-a,die_area_um2,310049
 lue_top-a,excepted_endpoints,1397
 lue_top-a,exceptions,17
-lue_top-a,hold_slack_ns,0.009968
+lue_top-a,hold_slack_ns,0.007785
 lue_top-a,max_delays_ns,10.901
 lue_top-a,multicycles,3
 lue_top-a,period_ns,0.901
-lue_top-a,power_mw,681.89
-lue_top-a,setup_slack_ns,0.0039
+lue_top-a,power_mw,681.912
+lue_top-a,setup_slack_ns,0.011613
 lue_top-a,synth_cells,72220
 lue_top-a,timed_endpoints,73686
-lue_top-a,wire_length_um,1.65588e+06
+lue_top-a,wire_length_um,1.65663e+06

@@ -276,3 +276,48 @@ failures are the open rows of ``signoff/pending``: the drop analysis's
 lumped lane nodes, and the two ingress ready registers 54.8 ps after the
 mean clock arrival. Its figures are in ``runs/signoff.csv``.
 
+
+Eighth run
+----------
+
+Top-a-38 keeps top-a-36's routes and changes the ECO (``runs/top-a.rst``):
+repeaters on the clock root's two branches, and threshold swaps after the
+ECO's route. The ingress's two ready registers, clocked later on purpose
+for the input path of ``in_ready``, are listed under ``[[timing.offset]]``
+in ``signoff/lue_top.toml``, which sign-off offers for registers clocked
+apart for pin timing; a clocks-only run on top-a-36 with the listing had
+passed the port skew first. The drop analysis was tried again with
+signoff 1.6d, alone, on top-a-36 (18 minutes), and still lumps each lane's
+current on one node, so its row stays under 'tool:'.
+
+The eighth whole run (``signoff run signoff/lue_top.toml -j 10 --record``,
+14:47 to 16:08 on 26 December, commit 3f494b0) ran to its verdict:
+
+::
+
+    PASS  slack        36 of 36 items passed, 827 s
+    PASS  mutants      2 of 2 items passed, 1242 s
+    PASS  lvs          7 of 7 items passed, 1458 s
+    OPEN  ir           0 of 2 items passed, 1778 s
+            fail drop/VDD: 3.9493 % (at most 1.5), 27.6 mV at u_lane_5 (440.874, 93.873) [open: tool: ...]
+            fail drop/VSS: 4.6019 % (at most 1.5), 32.2 mV at u_lane_5 (440.874, 94.257) [open: tool: ...]
+    PASS  clocks       16 of 16 items passed, 2114 s
+            note: 2 listed registers are not held to the mean arrival
+    PASS  routing      6 of 6 items passed, 2232 s
+    PASS  drc          3 of 3 items passed, 4748 s
+            note: the deck ran on 639 of the die's 3195 windows; --seed draws others
+    SIGNOFF OPEN lue_top-a (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met with 11.6 ps at SS and hold with 7.8 ps at FF, on sign-off's
+extraction; the flow's own final report reads +0.38 and +23.6 ps at SS.
+Port skew is 13.4 ps without the two listed registers. The only failure is
+the drop analysis, whose row starts with 'tool:'. The project's own drop
+check (``make top_drop``) reads 1.549% on VDD and 1.483% on VSS, as on
+top-a-36. On top-a-36's analysis, the worst node of each 20 um bin along
+the spine's north edge reads 1.42 to 1.55% in line with the centre of lanes
+2 and 3 (x = 240 to 280 um), 1.16 and 1.15% in line with lanes 4/5 and 6/7, and about 0.5%
+between the lanes, and the south edge shows the same peaks, while no bin of
+the spine's middle row passes 0.8%. The peaks follow the nodes where the
+analysis brings each lane's lumped current into the top's rails, so the
+own check stays open (``flow_drop_lue_top-a``). Its figures are in
+``runs/signoff.csv``.

@@ -320,6 +320,9 @@ top-a-36   top-a-29, with the channels' rows filled by the  -22.8   -66.6   -6.7
            ECO after routing
 top-a-37   top-a-36 with one BUFx2 ahead of the ready       -38.5   -78.9   -44.3   +26.5
            registers' clock
+top-a-38   top-a-36's routes; the ECO adds a repeater on    -22.8   -66.6   +0.38   +23.6
+           each branch of the clock root and swaps
+           threshold voltages after its route
 =========  ===============================================  ======  ======  ======  ======
 
 Slacks are the worst setup slack at SS in ps (hold at SS after the ECO), from
@@ -359,6 +362,34 @@ had found the clock port repeaters alone in the channel's empty rows (see
 ``runs/top-a-signoff.rst``, fifth run): top-a-36 has the same routes and
 timing, with the channels' rows filled after routing. Its sign-off run is
 in the same record.
+
+Top-a-38 keeps top-a-36's routed database and changes only the ECO. Two
+repeaters on the clock root's branches (BUFx12 on the 116 um west branch,
+BUFx8 on the 71 um east one) took the trunk's worst pin from 70.8 to
+39.6 ps (``runs/clock-tree-a.rst``). The ECO's repair then came out at
+-24.0 ps, where top-a-36's had reached -6.7, as every small change to what
+it starts from moves its result by that much. The threshold swaps that now
+follow the ECO's route change no footprint, so the routes and the
+extraction stand. One round along the failing paths, nine capture registers
+of the down bus from RVT or LVT to SLVT (whose setup time is shorter), and
+a second round along the paths took setup to +0.38 ps at SS, with hold at
++23.6 ps at SS and +7.97 ps at FF in the ECO's session:
+
+::
+
+    cells changed or added: 963
+    slack after the ECO
+    worst slack max -24.04
+    capture register u_down_bus.dn_data[223]$_DFF_P_: SDFHx2_ASAP7_75t_R to SDFHx2_ASAP7_75t_SL
+    slack after the threshold swaps
+    worst slack max 0.38
+    worst slack min 7.97
+
+The same swaps on top-a-36's ECO result would have given -5.9 ps along the
+paths alone (tried in a scratch session, not kept). The last path left is
+``u_down_bus.deal_valid`` to ``dn_data``, whose launch register's clock
+arrives 63 ps after the capture register's, through a chain of BUFx2
+repeaters already in SLVT.
 
 Not checked
 -----------

@@ -1,0 +1,71 @@
+Revision B rebuilt
+==================
+
+Revision B had last been routed before the lane's grid change, the top's
+clock-port repeaters and the ECO's trunk and threshold steps. Both levels
+were built again from the RTL of the freeze, four threads a run.
+
+Lane (lane-b-07)
+----------------
+
+The lane of 169.248 x 167.13 um routed with no router violation, 1,008
+gcell edges over the global router's adjusted capacity, and the flow's final
+report at SS reads +14.6 ps of setup and +16.6 ps of hold (60,492 cells,
+13.5% SLVT). Its views were written one corner a session, as revision A's.
+
+The clock-tree report (``make clock_tree LEVEL=lue_lane REVISION=b``) finds
+23 clock pins over the kit's 60 ps at SS. The worst is
+``clkbuf_4_5__f_clk/A`` at 68.0 ps, 62 um from ``clkbuf_leaf_7_clk``, a
+BUFx12 that also drives eight other loads, three clock gates among them; the
+rest are on that net and on the leaves below the clock gate whose output is
+``_011166_``, where the tree builder put a BUFx8 at the gated tree's root
+(revision A's lane has a BUFx12 there and meets at 58.1 ps). A scratch run
+with BUFx12 as the only tree buffer came out worse (127 pins over, 91 ps),
+since the builder then used fewer buffers and longer wires, so the miss is
+open under ``flow_clock_slew_lue_lane-b``.
+
+Top (top-b-05, top-b-06)
+------------------------
+
+Top-b-05 took revision A's top settings unchanged. Global routing left
+57,822 gcell edges over the adjusted capacity, nearly all horizontal, in the
+spine between x = 224 and 576 um, and the routed layout read -63.5 ps at
+SS. The ECO then changed or moved 9,521 cells and routed 19,137 nets again,
+its router ended with 800 violations, and the extraction refused the layout for its shorts:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 800.
+    [ERROR RCX-0577] 329 faults of the layout; no parasitics are kept.
+
+The platform holds a quarter of every layer's tracks back from global
+routing. B's spine is 52.92 um high and carries the buses along it on M2,
+M4 and M6; above M3 no cell pin needs access. Top-b-06 therefore holds back
+10% on M4 to M7, set just before global routing (``flow/lue_top/route_spine.tcl``,
+revision B only), so that placement still judges congestion as before, and
+the ECO's incremental route reads the same settings.
+
+=========================  ==============  ==============
+Figure                     top-b-05        top-b-06
+=========================  ==============  ==============
+Edges over, global route   57,822          4,049
+Setup at global route      not read        -3.7 ps
+Router violations          0               0
+Setup, routed              -63.5 ps        -9.5 ps
+Setup after the ECO        failed          +14.0 ps
+Hold after the ECO (SS)    failed          +24.4 ps
+=========================  ==============  ==============
+
+Setup and hold are the flow's own at SS (``make timing_final ECO=1``);
+the ECO session's hold at FF is +8.9 ps. The ECO resized 38 cells, added
+128 hold buffers, and 7,711 cells in all changed their master or place
+(14,358 nets routed again), and the threshold swaps after it found nothing
+left to mend. B's clock root drives one branch of 6.3 um, so
+the trunk step adds no repeater. The top's clock tree meets the kit's 60 ps
+at SS (worst 51.8 ps at a leaf), with 548.4 to 613.7 ps of insertion at
+the top's registers.
+
+Project checks on the routed netlists of B, all passed: equivalence with
+the RTL at both levels, the scan shift through the lane's 6 chains and the
+top's 56, the four-state reset run at both levels, the floorplan checks,
+and the SLVT share (lane 13.4%, top 25.6%, block 15.7%).
