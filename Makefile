@@ -83,7 +83,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing clock_tree top_drop bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing clock_tree top_drop top_drop_spread bumps image check grid clean FORCE
 
 all: lane top
 
@@ -215,6 +215,13 @@ clock_tree: $(FINAL_RESULTS)/6_final.odb
 top_drop:
 	python3 scripts/top_drop_check.py --ir build/signoff/lue_top-$(REVISION)/ir
 
+# The top's drop with each lane's current on its own supply pins, at
+# sign-off's powers and feed points
+top_drop_spread:
+	python3 scripts/top_drop_spread.py --revision $(REVISION) --pnr '$(PNR)' \
+		--db $(ROOT)/build/lue_top-$(REVISION)/results/asap7/lue_top/$(TOP_VARIANT)/6_final.odb \
+		--power build/signoff/lue_top-$(REVISION)/power/instances.tsv --out build/drop/$(REVISION)
+
 # Feed points under the top's bumps for sign-off's drop analysis, generated
 # from the floorplan's M9 straps and committed
 bumps: $(BUILD)/lue_top_floorplan.def
@@ -325,6 +332,7 @@ signoff:
 	$(MAKE) final ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
 	$(MAKE) top_drop REVISION=$(REVISION) || status=1; \
+	$(MAKE) top_drop_spread REVISION=$(REVISION) || status=1; \
 	$(MAKE) clock_tree LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
 	$(MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(MAKE) flat_timing REVISION=$(REVISION) || status=1; \

@@ -75,8 +75,9 @@ First round
      - global-route overflow of the top, run top-a-07 (3,033 edges over
        the adjusted capacity after the up path was chained along the
        spine, from 78,533); top-a-17 routes with 0 router violations;
-       revision B routes clean too, but misses setup by 44 ps with 58,497
-       edges over (*open*)
+       revision B routes clean with 4,049 edges over once M4 to M7 hold
+       back 10% of their tracks in its spine, and meets setup by 14.0 ps
+       after the ECO (top-b-06)
    * - R8
      - All lanes finish an inverse in the same cycle, and the egress takes two
        a beat, so the latency would depend on the lane.

@@ -312,7 +312,12 @@ Side pin band       33.21 below 187.38 from the north edge
 ==================  ==================  ==================
 
 All sizes are in um. B's spine is 12.42 um lower than A's, so the top's logic
-has 19% less room there, and its routing along the spine is tighter.
+has 19% less room there, and its routing along the spine is tighter. The
+global router normally holds a quarter of every layer's tracks back for the
+detailed router. No cell pin needs access above M3, so in B only M2 and M3
+keep that share, and M4 to M7 keep 10%. With the platform's share the
+spine's horizontal layers had over 57,000 gcell edges over capacity, and
+with 10% about 4,000, fewer than revision A's 7,000.
 No west or east pin of the top lies in the southern tenth of either outline.
 
 Inside a lane the eight memories sit along the far edge and the sides with

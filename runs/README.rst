@@ -92,18 +92,19 @@ after the flow's hold repair. A routed row gives the final layout's slack at
 the slow corner with the flow's own extraction (``make timing_final``). Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
 
-Runs lane-a-08 and top-a-36 are the latest of revision A, both routed with
+Runs lane-a-08 and top-a-38 are the latest of revision A, both routed with
 no router violation. The lane (52,220 cells and 10,004 registers at
 synthesis, 60,078 placed) passed its seventh whole sign-off run. The top
-(72,228 cells and 17,177 registers at synthesis, 107,735 placed) misses by
-6.7 ps at SS in the flow's own extraction after its timing ECO, on six paths
-into the down bus, and met setup and hold at every corner on sign-off's
-extraction in its fifth run (``top-a-signoff.rst``). SLVT stands at 12.9% of
-the lane's cells, 18.9% of the top's and 14.0% of the block's. The runs
-from top-a-18 to top-a-36 are described in ``clock-tree-a.rst`` and
-``top-a.rst``; the ECO rows give the flow's own final figures, and "not
-read" where the run was judged before its final report or its report was
-not kept.
+(72,220 cells and 17,177 registers at synthesis, 107,822 placed) meets
+setup by 0.38 ps at SS in the flow's own extraction after its timing ECO,
+and by 11.6 ps on sign-off's extraction in its eighth run
+(``top-a-signoff.rst``), whose only open item is the drop analysis. SLVT
+stands at 12.9% of the lane's cells, 19.0% of the top's and 14.0% of the
+block's. The runs from top-a-18 to top-a-38 are described in
+``clock-tree-a.rst`` and ``top-a.rst``, and revision B's lane-b-07,
+top-b-05 and top-b-06 in ``revision-b.rst``; the ECO rows give the flow's
+own final figures, and "not read" where the run was judged before its
+final report or its report was not kept.
 Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up
 path chained along the spine; top-a-07 missed by 23.0 ps at global route.
 

@@ -1,6 +1,14 @@
 Revision B rebuilt
 ==================
 
+.. image:: ../doc/layout_top_b.png
+   :width: 480
+   :alt: routed top of revision B (run top-b-06)
+
+.. image:: ../doc/layout_lane_b.png
+   :width: 240
+   :alt: routed lane of revision B (run lane-b-07)
+
 Revision B had last been routed before the lane's grid change, the top's
 clock-port repeaters and the ECO's trunk and threshold steps. Both levels
 were built again from the RTL of the freeze, four threads a run.
@@ -69,3 +77,25 @@ Project checks on the routed netlists of B, all passed: equivalence with
 the RTL at both levels, the scan shift through the lane's 6 chains and the
 top's 56, the four-state reset run at both levels, the floorplan checks,
 and the SLVT share (lane 13.4%, top 25.6%, block 15.7%).
+
+Lane sign-off
+-------------
+
+The lane's first whole run of revision B (``signoff run signoff/lue_lane.toml
+-D revision=b -j 10 --record``, 16:10 to 16:31 on 26 December, commit
+bb24be9) took lane-b-07:
+
+::
+
+    PASS  slack        36 of 36 items passed, 201 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  clocks       10 of 10 items passed, 660 s
+    PASS  drc          3 of 3 items passed, 886 s
+            note: the deck ran on 58 of the die's 289 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 1335 s
+    SIGNOFF PASS lue_lane-b: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is met with 24.0 ps and hold with 9.2 ps, the drop is 0.31% against
+the lane's 0.5%, clock-pin slew at TT is 29.6 ps, and the lane draws
+80.4 mW in the bench's workload. Sign-off judges clock slew at TT only,
+so the project's own 60 ps at SS stays open for this lane as above.

@@ -15,6 +15,22 @@ lue_lane-a,setup_slack_ns,0.029538
 lue_lane-a,synth_cells,52212
 lue_lane-a,timed_endpoints,43048
 lue_lane-a,wire_length_um,588374
+lue_lane-b,bench_count_queries_per_cycle,8
+lue_lane-b,bench_cycles,20127
+lue_lane-b,bench_inverse_interval_cycles,7
+lue_lane-b,bench_inverse_latency_cycles,570
+lue_lane-b,cell_area_um2,8953.17
+lue_lane-b,core_area_um2,27724.2
+lue_lane-b,die_area_um2,28286.4
+lue_lane-b,excepted_endpoints,0
+lue_lane-b,exceptions,4
+lue_lane-b,hold_slack_ns,0.009177
+lue_lane-b,period_ns,0.901
+lue_lane-b,power_mw,80.4355
+lue_lane-b,setup_slack_ns,0.024044
+lue_lane-b,synth_cells,52212
+lue_lane-b,timed_endpoints,43048
+lue_lane-b,wire_length_um,579090
 lue_top-a,bench_count_queries_per_cycle,8
 lue_top-a,bench_cycles,20127
 lue_top-a,bench_inverse_interval_cycles,7

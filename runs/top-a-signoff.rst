@@ -321,3 +321,36 @@ the spine's middle row passes 0.8%. The peaks follow the nodes where the
 analysis brings each lane's lumped current into the top's rails, so the
 own check stays open (``flow_drop_lue_top-a``). Its figures are in
 ``runs/signoff.csv``.
+
+Drop with the lanes' currents on their pins
+-------------------------------------------
+
+Sign-off's analysis puts each lane's current on one node, so the project's
+own analysis (``make top_drop_spread``, ``scripts/top_drop_spread.py``) runs
+the place-and-route tool's drop analysis on the top's final database
+instead, where each lane's current is spread over the nodes of its M6
+supply pins (18,305 a lane, 114.3 mA in all on each, which the script checks
+from the network it writes). Instance powers are those of the eighth run's
+power check, each lane takes the lane's own sign-off figure (80.0 mW), the
+net is fed at the same bump points, and the layers take the platform's
+resistance per micron times their width, with M8 and M9 as M7. On the
+top's own cells this analysis agrees with sign-off's away from the lumped
+nodes: its worst top cell on VDD is a clock leaf in the spine's middle at
+0.81%, where sign-off's 20 um bins of the middle row reach 0.79%.
+
+::
+
+    PASS VDD: 1.158% (8.10 mV) at u_lane_6 (618.1380, 346.2270), at most 1.5%; 8 lanes at 80.0 mW each, spread over at least 18305 pin nodes
+    FAIL VSS: 2.804% (19.63 mV) at u_lane_6 (618.1380, 345.8430), at most 1.5%; 8 lanes at 80.0 mW each, spread over at least 18305 pin nodes
+
+VDD meets the top's 1.5%. VSS does not: the east lanes' pins read 2.70 and
+2.80%, and the top's cells in the south-east corner 2.47%. The VSS feed
+points of the bump plan (``scripts/bump_sources.py``) start half a pitch in
+from the VDD array and end 40 um short of the east edge, with 48 points over
+each east lane against VDD's 60. A scratch run with both rails' arrays
+centred in the die read 3.49% on VDD and 2.06% on VSS, so the result turns
+on where the bumps fall against the M8 and M9 straps, and the bump plan
+needs a study of its own. The miss stands in ``signoff/pending`` as
+``flow_drop_spread_lue_top-a``. The check was seen to fail on bad inputs
+too: with no instance powers, and with a feed-point file that names no
+source.
