@@ -301,3 +301,18 @@ Hold is the fast corner's. The deck ran on a sample of the windows, as in
 every run; the markers that the top's run found lay in windows that the
 lane's earlier runs had not drawn.
 
+
+Second draw of the rule deck
+----------------------------
+
+The rule deck runs on a sample of the die's windows. A run of the deck
+alone on another draw (``signoff run signoff/lue_lane.toml --only drc
+--seed 2``, 26 December, lane-a-08) passed on 65 other windows of the 323:
+
+::
+
+    PASS  drc          3 of 3 items passed, 725 s
+            note: the deck ran on 65 of the die's 323 windows; --seed draws others
+
+The two draws together cover up to 130 windows (40% of the lane), fewer where
+they share windows; the overlap was not read.

@@ -347,10 +347,26 @@ VDD meets the top's 1.5%. VSS does not: the east lanes' pins read 2.70 and
 2.80%, and the top's cells in the south-east corner 2.47%. The VSS feed
 points of the bump plan (``scripts/bump_sources.py``) start half a pitch in
 from the VDD array and end 40 um short of the east edge, with 48 points over
-each east lane against VDD's 60. A scratch run with both rails' arrays
-centred in the die read 3.49% on VDD and 2.06% on VSS, so the result turns
-on where the bumps fall against the M8 and M9 straps, and the bump plan
-needs a study of its own. The miss stands in ``signoff/pending`` as
+each east lane against VDD's 60. The two rails' upper straps are alike
+(the same count of M8, M9 and via shapes within 2%), so the difference lies
+in the feed points. Three scratch plans were tried, each with this check
+alone:
+
+=============================================  ========  ========
+Feed points                                    VDD       VSS
+=============================================  ========  ========
+as committed (sign-off's)                      1.16%     2.80%
+both arrays centred in the die                 3.49%     2.06%
+each bump moved onto its rail's M8 strap       1.25%     2.79%
+VSS columns from the west edge's first strap   1.16%     2.04%
+=============================================  ========  ========
+
+The last puts a VSS column within 20 um of the east edge and leaves VDD
+as it was; VSS then misses at lane 2, whose north part lies 40 um from the
+last VSS row. The VSS array also has one row fewer than VDD's. So the
+result turns on how far the outer lanes lie from their rail's last row and
+column, and the bump plan needs a study of its own, with the chip's bump
+rules, before it is changed. The miss stands in ``signoff/pending`` as
 ``flow_drop_spread_lue_top-a``. The check was seen to fail on bad inputs
 too: with no instance powers, and with a feed-point file that names no
 source.
