@@ -102,7 +102,8 @@ and by 11.6 ps on sign-off's extraction in its eighth run
 stands at 12.9% of the lane's cells, 19.0% of the top's and 14.0% of the
 block's. The runs from top-a-18 to top-a-38 are described in
 ``clock-tree-a.rst`` and ``top-a.rst``, and revision B's lane-b-07,
-top-b-05 and top-b-06 in ``revision-b.rst``; the ECO rows give the flow's
+top-b-05 and top-b-06 in ``revision-b.rst``, where lane-b-07 passed its
+first whole sign-off run and top-b-06 every check but the drop analysis; the ECO rows give the flow's
 own final figures, and "not read" where the run was judged before its
 final report or its report was not kept.
 Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up

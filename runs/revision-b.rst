@@ -99,3 +99,64 @@ Setup is met with 24.0 ps and hold with 9.2 ps, the drop is 0.31% against
 the lane's 0.5%, clock-pin slew at TT is 29.6 ps, and the lane draws
 80.4 mW in the bench's workload. Sign-off judges clock slew at TT only,
 so the project's own 60 ps at SS stays open for this lane as above.
+
+Flat timing
+-----------
+
+``make flat_timing REVISION=b`` (both netlists, each lane's parasitics by
+path) on top-b-06 and lane-b-07:
+
+=====  ======  =========  ========  ===================================
+Mode   Corner  Setup      Hold      Against the views
+=====  ======  =========  ========  ===================================
+func   slow    +13.6 ps   +22.8 ps  setup 0.4 ps and hold 1.6 ps worse,
+                                    both inside a lane
+func   fast    +174.1 ps  +8.9 ps   equal
+=====  ======  =========  ========  ===================================
+
+The worst setup path lies inside a lane, 1.0 ps worse at the top than in
+the lane alone; paths between the levels are within 1.8 ps of the views.
+
+Top sign-off
+------------
+
+The top's first whole run of revision B (``signoff run signoff/lue_top.toml
+-D revision=b -j 10 --record``, 16:31 to 18:00 on 26 December, commit
+bb24be9) took top-b-06 with lane-b-07's views:
+
+::
+
+    PASS  slack        36 of 36 items passed, 843 s
+    PASS  mutants      2 of 2 items passed, 1244 s
+    PASS  lvs          7 of 7 items passed, 1623 s
+    OPEN  ir           0 of 2 items passed, 1625 s
+            fail drop/VDD: 4.6467 % (at most 1.5), 32.5 mV at u_lane_4 (440.874, 303.297) [open: tool: ...]
+            fail drop/VSS: 5.1866 % (at most 1.5), 36.3 mV at u_lane_5 (440.874, 85.347) [open: tool: ...]
+    PASS  clocks       16 of 16 items passed, 2388 s
+            note: 2 listed registers are not held to the mean arrival
+    PASS  routing      6 of 6 items passed, 2528 s
+    PASS  drc          3 of 3 items passed, 5195 s
+            note: the deck ran on 554 of the die's 2769 windows; --seed draws others
+    SIGNOFF OPEN lue_top-b (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met with 17.7 ps at SS and hold with 8.8 ps at FF on sign-off's
+extraction, port skew is 10.5 ps without the two listed ingress registers,
+and clock-pin slew at TT is 33.3 ps. As on revision A, the only failure is
+the drop analysis, which puts each lane's current on one node (the 'tool:'
+row). The project's own drop checks miss on B:
+
+::
+
+    make top_drop REVISION=b
+    FAIL VDD: 2.091% (14.64 mV) at FILLER_803_4851 M1 (262.7640, 217.3500), at most 1.5%, over 319714 nodes
+    FAIL VSS: 2.045% (14.31 mV) at g_collect\[1\].u_collect.data\[214\]$_DFF_P_ M1 (87.9390, 168.4800), at most 1.5%, over 319714 nodes
+    make top_drop_spread REVISION=b
+    FAIL VDD: 2.901% (20.31 mV) at u_lane_6 (618.1380, 303.2970), at most 1.5%; 8 lanes at 80.4 mW each, spread over at least 16213 pin nodes
+    FAIL VSS: 2.938% (20.57 mV) at u_lane_7 (618.1380, 85.3470), at most 1.5%; 8 lanes at 80.4 mW each, spread over at least 16213 pin nodes
+
+The first sits at the spine's edges in line with the lanes' centres, as on
+A; the second, with each lane's current on its own pins, is about twice A's
+VDD figure. B's die is 11.8% lower with the same lane power, and its bump
+plan gives 486 VDD and 459 VSS feed points against A's 594 and 510. Both
+stand open in ``signoff/pending``; the bump plan of both revisions needs a
+study of its own (``runs/top-a-signoff.rst``).
