@@ -27,10 +27,13 @@ The clock-tree report (``make clock_tree LEVEL=lue_lane REVISION=b``) finds
 BUFx12 that also drives eight other loads, three clock gates among them; the
 rest are on that net and on the leaves below the clock gate whose output is
 ``_011166_``, where the tree builder put a BUFx8 at the gated tree's root
-(revision A's lane has a BUFx12 there and meets at 58.1 ps). A scratch run
-with BUFx12 as the only tree buffer came out worse (127 pins over, 91 ps),
-since the builder then used fewer buffers and longer wires, so the miss is
-open under ``flow_clock_slew_lue_lane-b``.
+(revision A's lane has a BUFx12 there and meets at 58.1 ps). Two scratch
+runs from the placement came out worse. With BUFx12 as the only tree buffer
+127 pins were over (91 ps), since the builder then used fewer buffers and
+longer wires. With every clock wire over 40 um buffered after the tree, 39
+pins were over (80.5 ps), the skew at the registers rose from 19 to 218 ps,
+and hold repair added 4,208 buffers. The miss is open under
+``flow_clock_slew_lue_lane-b``.
 
 Top (top-b-05, top-b-06)
 ------------------------
