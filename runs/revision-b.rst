@@ -98,6 +98,9 @@ bb24be9) took lane-b-07:
     PASS  ir           2 of 2 items passed, 1335 s
     SIGNOFF PASS lue_lane-b: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+A second draw of the deck's windows (``--only drc --seed 2``), 58 windows of
+the 289 drawn again, passed too (1,042 s).
+
 Setup is met with 24.0 ps and hold with 9.2 ps, the drop is 0.31% against
 the lane's 0.5%, clock-pin slew at TT is 29.6 ps, and the lane draws
 80.4 mW in the bench's workload. Sign-off judges clock slew at TT only,

@@ -370,3 +370,9 @@ rules, before it is changed. The miss stands in ``signoff/pending`` as
 ``flow_drop_spread_lue_top-a``. The check was seen to fail on bad inputs
 too: with no instance powers, and with a feed-point file that names no
 source.
+
+A second draw of the deck's windows on top-a-38 (``signoff run
+signoff/lue_top.toml --only drc --seed 2 -j 4``, from 17:02) ran beside
+other runs at about three windows a minute and was stopped at 18:48, after
+298 of its 639 windows, so it gave no verdict. The same draw on top-b-06
+was stopped after 32 of 554.
