@@ -365,10 +365,12 @@ Lanes route on M2 to M6, with their pins on M3 and M5 on the edge toward the
 spine and their supply pins on M6. The top routes on M2 to M7. M7 is the only
 signal layer over the lanes and runs vertically, so horizontal top wiring stays
 in the spine and the channels. M8 and M9 carry power, fed at a regular array of
-bump sites on M9. Each rail has a bump every 40 um in x and y, and the other
-rail's array is offset by 20 um in both, so the M9 straps (a pair every 20 um)
-carry a bump of their own rail every 40 um along them. For the drop analysis a
-bump is taken as a 16 um pad that feeds the M9 strap under it at three points.
+bump sites on M9. The sites lie on a 20 um grid centred on the die. VDD takes
+the even columns of the odd rows and VSS the odd columns of the even rows, so
+each rail has a bump every 40 um in x and y and the other rail's array is
+offset by 20 um in both. Revision A has 198 VDD and 187 VSS bumps. A bump sits
+midway between two M9 straps of its rail, and for the drop analysis it is taken
+as a 16 um pad that feeds both straps at three points each.
 
 The static drop budget of 2% of the supply on each rail is shared: 0.5% inside
 a lane and 1.5% in the top, because the drops of the two levels add. For the
@@ -381,8 +383,12 @@ Both levels have rails on M1 and M2, M5 straps every 2.7 um and M6 straps
 every 5.4 um. The M2 rails are only 18 nm wide, and with M5 straps every
 5.4 um a clock buffer at the end of a row beside a memory, fed from one side,
 dropped 0.51% in the lane and 1.59% at the edge of the top's spine. The top
-adds M7 straps every 10.8 um, which meet the lanes' M6 supply pins, and M8
-and M9 straps every 20 um.
+adds M7 straps every 10.8 um, which meet the lanes' M6 supply pins. Its M8
+and M9 straps are 1.6 um wide, with the two rails alternating every 4 um. With
+a pair every 20 um a bump's pad met a single strap of its rail, and the drop at
+the outer lanes' supply pins reached 2.8% (top-a-38). The denser straps take
+40% of each layer and cost no signal track, since the top routes no signal
+above M7.
 
 Clock tree
 ----------

@@ -55,7 +55,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
 export TAP_DISTANCE = 25
-export BUMP_PITCH = 20.0
+export UPPER_STRAP_PITCH = 8.0
 
 # scan, chains 48 to 54 on the core clock and 55 on the ring clock
 export SCAN_CHAINS = clk:48:7 clk_ring:55:1

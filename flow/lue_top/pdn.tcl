@@ -15,8 +15,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch $::env(BUMP_PITCH) -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch $::env(BUMP_PITCH) -offset 4.0
+
+# M8 and M9 straps of the two rails alternate evenly, so that a bump's pad
+# covers two straps of its own rail. At a 20 um pitch a pad met one strap, and
+# the drop at the outer lanes' pins reached 2.8% (top-a-38).
+set upper_pitch $::env(UPPER_STRAP_PITCH)
+set upper_spacing [expr { $upper_pitch / 2 - 1.6 }]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing $upper_spacing -pitch $upper_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $upper_spacing -pitch $upper_pitch -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
