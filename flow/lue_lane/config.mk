@@ -70,3 +70,9 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Revision B's shorter lane packs the same tree into 64%, where the builder's
+# upper levels spanned up to 90 um from one BUFx12 and reached 68 ps of slew
+# at SS (lane-b-07). Repeaters every 50 um on the tree's long wires keep it
+# under the kit's 60 ps.
+CTS_BUF_DISTANCE_b = 50
+export CTS_BUF_DISTANCE = $(CTS_BUF_DISTANCE_$(REVISION))
