@@ -368,9 +368,10 @@ in the spine and the channels. M8 and M9 carry power, fed at a regular array of
 bump sites on M9. The sites lie on a 20 um grid centred on the die. VDD takes
 the even columns of the odd rows and VSS the odd columns of the even rows, so
 each rail has a bump every 40 um in x and y and the other rail's array is
-offset by 20 um in both. Revision A has 198 VDD and 187 VSS bumps. A bump sits
-midway between two M9 straps of its rail, and for the drop analysis it is taken
-as a 16 um pad that feeds both straps at three points each.
+offset by 20 um in both. Revision A has 198 VDD and 187 VSS bumps, and
+revision B 162 and 170. A bump sits midway between two M9 straps of its rail,
+and for the drop analysis it is taken as a 16 um pad that feeds both straps at
+three points each.
 
 The static drop budget of 2% of the supply on each rail is shared: 0.5% inside
 a lane and 1.5% in the top, because the drops of the two levels add. For the
