@@ -128,6 +128,35 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Clock buffers whose loads see more than ECO_CLOCK_SLEW ps at the slow
+# corner take the next size up. A BUFx4 that the tree builder left driving
+# nine BUFx8 leaves gave them 62 ps, over the kit's 60 (top-a-39). This comes
+# after the timing repair: sized ahead of it, seven buffers changed the
+# repair's course, and the routed top missed setup by 23 ps (top-a-40).
+# The larger buffers' inputs load their own drivers more, so only the nets
+# near the limit are taken.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if { ![string match clkbuf_* $name]
+         || ![regexp {^BUFx(4|8)_(ASAP7_75t_\w+)$} $cell -> size flavour] } {
+        continue
+    }
+    set worst 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+        }
+    }
+    if { $worst > $clock_slew_limit } {
+        set larger [expr { $size == 4 ? "BUFx8_$flavour" : "BUFx12_$flavour" }]
+        replace_cell $name $larger
+        puts [format "clock buffer %s: %s to %s, %.1f ps at its loads" $name $cell $larger $worst]
+    }
+}
+
 # Cells that kept their master and place are locked for legalization, so
 # that only new and resized cells move.
 set held {}
