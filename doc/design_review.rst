@@ -77,7 +77,9 @@ First round
        spine, from 78,533); top-a-17 routes with 0 router violations;
        revision B routes clean with 4,049 edges over once M4 to M7 hold
        back 10% of their tracks in its spine, and meets setup by 14.0 ps
-       after the ECO (top-b-06)
+       after the ECO (top-b-06); with the denser upper straps, 4,863 edges
+       over in A (top-a-41) and 6,958 in B (top-b-08), both routed with no
+       router violation
    * - R8
      - All lanes finish an inverse in the same cycle, and the egress takes two
        a beat, so the latency would depend on the lane.

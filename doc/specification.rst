@@ -421,6 +421,13 @@ the mean arrival. The kit allows 60 ps of slew anywhere in a clock network.
 The tree builder drives each branch of the root over one wire, 116 um long
 on the west side, so the timing ECO puts a repeater halfway along each
 branch (a BUFx12 on the long one and a BUFx8 on the short one, which add
-about the same delay). After the ECO's route, cells on the paths that still
-miss are swapped to SLVT, and so are their capture registers, since a swap
-keeps the footprint and the routes.
+about the same delay). After the ECO's timing repair, a clock buffer whose
+loads see more than 59 ps takes the next size up, since the tree builder can
+leave a BUFx4 driving nine BUFx8 leaves. After the ECO's route, cells on the
+paths that still miss are swapped to SLVT, and so are their capture
+registers, since a swap keeps the footprint and the routes.
+
+Revision B's lane packs the same tree into a shorter outline, where the
+builder's upper levels reached 90 um from one buffer. Its tree builder puts
+a repeater on every tree wire longer than 50 um, which keeps the slew under
+60 ps and adds about 30 ps of insertion delay. Revision A's lane needs none.

@@ -84,6 +84,14 @@ top-b-05    ECO           failed      failed      failed    57,822 edges     800
 top-b-06    global route  -3.7        -0.011      met       4,049 edges      not run  241,543
 top-b-06    ECO           +14.0       0           +24.4     4,049 edges      0        241,927
 top-a-38    ECO           +0.4        0           +23.6     7,042 edges      0        268,162
+lane-b-08   routed        +39.7       0           +18.1     931 edges        0        18,371
+top-a-39    global route  -152.7      -12.695     met       4,863 edges      not run  not recorded
+top-a-39    ECO           +12.2       0           +23.6     4,863 edges      0        not recorded
+top-a-40    ECO           -23.2       not read    +22.4     4,863 edges      0        not recorded
+top-a-41    ECO           +5.2        0           +23.4     4,863 edges      0        268,470
+top-b-07    global route  -16.5       -0.954      met       6,958 edges      not run  not recorded
+top-b-07    ECO           +12.0       0           +24.3     6,958 edges      0        241,616
+top-b-08    ECO           +12.0       0           +24.3     6,958 edges      0        241,616
 ==========  ============  ==========  ==========  ========  ===============  =======  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
@@ -92,20 +100,20 @@ after the flow's hold repair. A routed row gives the final layout's slack at
 the slow corner with the flow's own extraction (``make timing_final``). Overflow counts the gcell edges that exceed the
 router's adjusted capacity; on every one of them tracks are still free.
 
-Runs lane-a-08 and top-a-38 are the latest of revision A, both routed with
-no router violation. The lane (52,220 cells and 10,004 registers at
-synthesis, 60,078 placed) passed its seventh whole sign-off run. The top
-(72,220 cells and 17,177 registers at synthesis, 107,822 placed) meets
-setup by 0.38 ps at SS in the flow's own extraction after its timing ECO,
-and by 11.6 ps on sign-off's extraction in its eighth run
-(``top-a-signoff.rst``), whose only open item is the drop analysis. SLVT
-stands at 12.9% of the lane's cells, 19.0% of the top's and 14.0% of the
-block's. The runs from top-a-18 to top-a-38 are described in
-``clock-tree-a.rst`` and ``top-a.rst``, and revision B's lane-b-07,
-top-b-05 and top-b-06 in ``revision-b.rst``, where lane-b-07 passed its
-first whole sign-off run and top-b-06 every check but the drop analysis; the ECO rows give the flow's
-own final figures, and "not read" where the run was judged before its
-final report or its report was not kept.
+Runs lane-a-08 and top-a-41 are the latest of revision A, and lane-b-08
+and top-b-08 of revision B, all routed with no router violation. The lane
+of A (52,220 cells and 10,004 registers at synthesis, 60,078 placed) passed
+its seventh whole sign-off run, and lane-b-08 its first. Top-a-41 (110,458
+cells placed) meets setup by 5.2 ps at SS in the flow's own extraction
+after its timing ECO, and top-b-08 by 12.0 ps. SLVT stands at 12.9% of
+lane A's cells, 20.5% of top A's and 14.3% of block A's, and at 17.4%,
+23.1% and 18.5% in revision B. The runs from top-a-18 to top-a-38 are
+described in ``clock-tree-a.rst`` and ``top-a.rst``, revision B's lane-b-07,
+top-b-05 and top-b-06 in ``revision-b.rst``, and the upper straps, the bump
+plan and the clock-slew fixes of top-a-39 to top-a-41, lane-b-08, top-b-07
+and top-b-08 in ``upper-grid.rst``, with their sign-off runs. The ECO rows
+give the flow's own final figures, and "not read" where the run was judged
+before its final report or its report was not kept.
 Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up
 path chained along the spine; top-a-07 missed by 23.0 ps at global route.
 

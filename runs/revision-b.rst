@@ -1,17 +1,11 @@
 Revision B rebuilt
 ==================
 
-.. image:: ../doc/layout_top_b.png
-   :width: 480
-   :alt: routed top of revision B (run top-b-06)
-
-.. image:: ../doc/layout_lane_b.png
-   :width: 240
-   :alt: routed lane of revision B (run lane-b-07)
-
 Revision B had last been routed before the lane's grid change, the top's
 clock-port repeaters and the ECO's trunk and threshold steps. Both levels
-were built again from the RTL of the freeze, four threads a run.
+were built again from the RTL of the freeze, four threads a run. The runs
+after these, lane-b-08 and top-b-08, are in ``upper-grid.rst``, and so are
+the pictures of revision B's layouts.
 
 Lane (lane-b-07)
 ----------------

@@ -19,36 +19,36 @@ lue_lane-b,bench_count_queries_per_cycle,8
 lue_lane-b,bench_cycles,20127
 lue_lane-b,bench_inverse_interval_cycles,7
 lue_lane-b,bench_inverse_latency_cycles,570
-lue_lane-b,cell_area_um2,8953.17
+lue_lane-b,cell_area_um2,8991.33
 lue_lane-b,core_area_um2,27724.2
 lue_lane-b,die_area_um2,28286.4
 lue_lane-b,excepted_endpoints,0
 lue_lane-b,exceptions,4
-lue_lane-b,hold_slack_ns,0.009177
+lue_lane-b,hold_slack_ns,0.006605
 lue_lane-b,period_ns,0.901
-lue_lane-b,power_mw,80.4355
-lue_lane-b,setup_slack_ns,0.024044
+lue_lane-b,power_mw,81.1262
+lue_lane-b,setup_slack_ns,0.042352
 lue_lane-b,synth_cells,52212
 lue_lane-b,timed_endpoints,43048
-lue_lane-b,wire_length_um,579090
+lue_lane-b,wire_length_um,580271
 lue_top-a,bench_count_queries_per_cycle,8
 lue_top-a,bench_cycles,20127
 lue_top-a,bench_inverse_interval_cycles,7
 lue_top-a,bench_inverse_latency_cycles,570
-lue_top-a,cell_area_um2,14666.6
+lue_top-a,cell_area_um2,14975
 lue_top-a,core_area_um2,308808
 lue_top-a,die_area_um2,310049
 lue_top-a,excepted_endpoints,1397
 lue_top-a,exceptions,17
-lue_top-a,hold_slack_ns,0.007785
+lue_top-a,hold_slack_ns,0.009991
 lue_top-a,max_delays_ns,10.901
 lue_top-a,multicycles,3
 lue_top-a,period_ns,0.901
-lue_top-a,power_mw,681.912
-lue_top-a,setup_slack_ns,0.011613
+lue_top-a,power_mw,681.616
+lue_top-a,setup_slack_ns,0.014536
 lue_top-a,synth_cells,72220
 lue_top-a,timed_endpoints,73686
-lue_top-a,wire_length_um,1.65663e+06
+lue_top-a,wire_length_um,1.65158e+06
 lue_top-b,bench_count_queries_per_cycle,8
 lue_top-b,bench_cycles,20127
 lue_top-b,bench_inverse_interval_cycles,7

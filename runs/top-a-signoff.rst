@@ -376,3 +376,11 @@ signoff/lue_top.toml --only drc --seed 2 -j 4``, from 17:02) ran beside
 other runs at about three windows a minute and was stopped at 18:48, after
 298 of its 639 windows, so it gave no verdict. The same draw on top-b-06
 was stopped after 32 of 554.
+
+Ninth run
+---------
+
+The ninth whole run took top-a-41, the top with the denser upper straps and
+the new bump plan, and is recorded in ``upper-grid.rst``. Its only open item
+is again the drop analysis under its 'tool:' row, and both own drop checks
+now pass.
