@@ -243,16 +243,16 @@ Data beats and commands at the wrong time
 Egress beats
 ------------
 
-===========  ====  ==================================  ============================
-Kind         Code  out_data                            out_tag
-===========  ====  ==================================  ============================
-TABLE_INV    1     two inverses, see below             two halves, see below
-QUERY_INV    2     two inverses, see below             two halves, see below
-QUERY_SUM    3     ``[127:0]`` the query sum           number of batches taken
-ROUND_A      4     ``[127:0]`` g(0), ``[255:128]`` g(1)  round j
-ROUND_B      5     ``[127:0]`` g(2), rest zero         round j
-FINAL        6     ``[127:0]`` m(r), ``[255:128]`` t(r)   zero
-===========  ====  ==================================  ============================
+===========  ====  ======================================  ============================
+Kind         Code  out_data                                out_tag
+===========  ====  ======================================  ============================
+TABLE_INV    1     two inverses, see below                 two halves, see below
+QUERY_INV    2     two inverses, see below                 two halves, see below
+QUERY_SUM    3     ``[127:0]`` the query sum               number of batches taken
+ROUND_A      4     ``[127:0]`` g(0), ``[255:128]`` g(1)    round j
+ROUND_B      5     ``[127:0]`` g(2), rest zero             round j
+FINAL        6     ``[127:0]`` m(r), ``[255:128]`` t(r)    zero
+===========  ====  ======================================  ============================
 
 An inverse beat carries one inverse from each of lanes 2n and 2n + 1 (n = 0
 to 3). ``out_data[127:0]`` and ``out_tag[12:0]`` belong to lane 2n, and

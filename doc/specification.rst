@@ -161,18 +161,18 @@ Latency of a batch's first inverse
 The plan budgeted the steps below, 573 cycles at most against the limit of
 590. The built design takes 570, which the bench measures for every batch.
 
-=====================================================  ========  =====
-Step                                                   Plan      Built
-=====================================================  ========  =====
-Ingress register and down bus to the lane's register   3         3
-Lane register to the start of the forward pass         in next   1
-Forward pass, 64 frames, and the TOTAL register        448       449
-Lane to top, total inverse (86), top to lane           104       95
-Wait for the backward frame boundary                   6 at most 4
-First backward product with its post-adds              7         14
-Up bus to the egress output register                   5         4
-Total                                                  573       570
-=====================================================  ========  =====
+=====================================================  =========  =====
+Step                                                   Plan       Built
+=====================================================  =========  =====
+Ingress register and down bus to the lane's register   3          3
+Lane register to the start of the forward pass         in next    1
+Forward pass, 64 frames, and the TOTAL register        448        449
+Lane to top, total inverse (86), top to lane           104        95
+Wait for the backward frame boundary                   6 at most  4
+First backward product with its post-adds              7          14
+Up bus to the egress output register                   5          4
+Total                                                  573        570
+=====================================================  =========  =====
 
 The first backward product takes two frames' worth of cycles because its
 post-add tree is four levels deep. Every step is fixed, and the slots place
@@ -250,13 +250,13 @@ chain inverts its data at every stage.
 Memories
 --------
 
-===================================  =====================  ========  =============
-Use                                  Macro                  Per lane  Size (um)
-===================================  =====================  ========  =============
+===================================  ======================  ========  =============
+Use                                  Macro                   Per lane  Size (um)
+===================================  ======================  ========  =============
 Counter banks                        ``fakeregfile_128x64``  2         8.36 x 33.6
 Prefix products, ping-pong           ``fakeram7_64x256``     2         33.25 x 46.8
 Multiplicity and inverse columns     ``fakeram_256x128``     4         16.72 x 84.0
-===================================  =====================  ========  =============
+===================================  ======================  ========  =============
 
 Every macro is used only through its wrapper, and simulated by a behavioural
 model of our own with the LEF's pins. The kit ships one Liberty view of each
@@ -308,7 +308,9 @@ Spine               65.34               52.92
 Channel             8.016               8.016
 Outline             704.496 x 440.10    704.496 x 388.26
 Outline ratio       1.601               1.815
-Side pin band       33.21 below 187.38 from the north edge
+Side pin band       33.21 below         33.21 below
+                    187.38 from the     187.38 from the
+                    north edge          north edge
 ==================  ==================  ==================
 
 All sizes are in um. B's spine is 12.42 um lower than A's, so the top's logic

@@ -9,90 +9,90 @@ says that no path is short by construction. Area is the standard cells and
 macros as the placer reports them. DRC is the detailed router's count of
 violations, where the run was routed.
 
-==========  ============  ==========  ==========  ========  ===============  =======  ===========
-Run         Stage         WNS (ps)    TNS (ns)    Hold      Overflow         DRC      Area (um2)
-==========  ============  ==========  ==========  ========  ===============  =======  ===========
-lane-a-01   placement     -116.1      -4.62       +6.1      not run          not run  not recorded
-lane-a-02   placement     +13.2       0           +1.2      not run          not run  not recorded
-lane-a-03   placement     +17.5       0           +5.5      not run          not run  18,179
-lane-b-01   placement     +10.2       0           +3.6      not run          not run  18,117
-lane-a-04   placement     +18.6       0           +11.0     not run          not run  18,086
-lane-a-04   clock tree    +15.1       0           +21.7     not run          not run  17,977
-lane-a-04   global route  +10.7       0           met       210 edges        not run  18,250
-lane-a-05   placement     +21.0       0           +5.9      not run          not run  18,189
-lane-a-05   clock tree    +15.0       0           +18.5     not run          not run  18,045
-lane-b-02   placement     +20.5       0           -5.9      not run          not run  18,086
-lane-b-02   clock tree    +16.4       0           +18.5     not run          not run  18,106
-lane-b-03   placement     +21.7       0           +3.2      not run          not run  18,188
-lane-b-03   clock tree    +11.8       0           +15.1     not run          not run  18,056
-top-a-01    placement     -281.2      -80.78      +27.4     not run          not run  264,674
-top-a-02    placement     -12.6       -0.039      +24.4     not run          not run  264,889
-top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not run  264,498
-top-a-02    global route  -203.9      -63.2       met       18,848 edges     not run  265,944
-top-a-03    placement     +25.0       0           +30.0     not run          not run  265,028
-top-a-03    clock tree    -10.5       -0.116      +22.9     not run          not run  264,473
-top-a-04    placement     +8.8        0           +29.8     not run          not run  264,796
-top-a-04    clock tree    -56.0       -1.77       +22.7     not run          not run  264,343
-top-a-04    global route  -197.0      -46.5       met       56,054 edges     not run  265,798
-top-a-05    placement     +7.9        0           +29.1     not run          not run  264,980
-top-a-05    clock tree    -60.6       -0.92       +21.4     not run          not run  264,496
-top-a-05    global route  -328.4      -48.3       met       78,533 edges     not run  266,512
-top-a-06    placement     +29.9       0           +29.2     not run          not run  265,169
-top-a-06    clock tree    +9.2        0           +23.4     not run          not run  264,549
-top-a-06    global route  -367.7      -39.7       met       37,546 edges     not run  266,440
-top-a-07    placement     +18.6       0           +26.3     not run          not run  267,204
-top-a-07    clock tree    +14.6       0           +18.5     not run          not run  266,773
-top-a-07    global route  -23.0       -0.028      met       3,033 edges      not run  268,067
-top-b-01    placement     +8.8        0           +26.9     not run          not run  241,006
-top-b-02    placement     -5.5        -0.006      +26.9     not run          not run  243,490
-lane-a-04   routed        +28.5       0           +7.7      210 edges        0        18,250
-lane-a-05   global route  +13.3       0           met       455 edges        not run  18,292
-lane-a-05   routed        +24.2       0           +9.0      455 edges        0        18,292
-lane-b-04   routed        +8.0        0           met       583 edges        1        not recorded
-lane-a-06   routed        +15.7       0           +21.7     314 edges        0        18,277
-lane-b-05   routed        +23.2       0           +24.7     391 edges        0        18,382
-top-a-08    global route  -184.0      -17.1       met       3,249 edges      not run  not recorded
-top-a-09    global route  -115.5      -14.6       met       2,497 edges      not run  not recorded
-top-a-10    global route  failed      failed      failed    GRT-0232         not run  not recorded
-top-a-11    routed        -9.4        -0.031      +27.6     1,631 edges      0        267,677
-top-a-12    routed        +7.0        0           +22.9     3,772 edges      0        267,847
-top-b-03    routed        -45.1       not read    +24.9     31,541 edges     0        241,321
-top-b-03    ECO           +9.5        0           +26.5     31,541 edges     0        not recorded
-lane-a-07   routed        +23.6       0           +24.9     839 edges        0        18,333
-top-a-13    routed        -15.6       not read    +26.2     6,335 edges      0        268,133
-top-a-14    routed        +3.3        0           +21.2     7,647 edges      0        267,963
-lane-b-06   routed        +15.1       0           +24.3     1,034 edges      0        18,301
-top-a-15    ECO           +10.0       0           +25.2     5,874 edges      0        268,161
-top-a-16    ECO           -25.1       not read    +24.5     not recorded     not read not recorded
-top-a-17    ECO           +10.0       0           +25.2     5,874 edges      0        268,161
-top-b-04    ECO           -44.0       not read    +19.4     58,497 edges     0        241,621
-lane-a-08   routed        +22.5       0           +15.2     649 edges        0        18,304
-top-a-27    ECO           -88.4       not read    +20.0     not recorded     not read not recorded
-top-a-28    ECO           -13.4       not read    +26.4     not recorded     not read not recorded
-top-a-29    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
-top-a-30    ECO           -26.2       not read    not read  7,042 edges      not read not recorded
-top-a-31    ECO           -32.4       not read    +26.0     not recorded     not read not recorded
-top-a-32    ECO           -32.4       not read    +26.0     not recorded     not read not recorded
-top-a-33    ECO           -22.1       not read    not read  not recorded     not read not recorded
-top-a-34    ECO           -16.9       not read    not read  7,042 edges      not read not recorded
-top-a-35    ECO           -23.4       not read    +26.4     not recorded     not read not recorded
-top-a-36    ECO           -6.7        -0.029      +26.5     7,042 edges      0        268,162
-top-a-37    ECO           -44.3       not read    +26.5     not recorded     not read not recorded
-lane-b-07   routed        +14.6       0           +16.6     1,008 edges      0        18,333
-top-b-05    routed        -63.5       not read    not read  57,822 edges     0        not recorded
-top-b-05    ECO           failed      failed      failed    57,822 edges     800      not recorded
-top-b-06    global route  -3.7        -0.011      met       4,049 edges      not run  241,543
-top-b-06    ECO           +14.0       0           +24.4     4,049 edges      0        241,927
-top-a-38    ECO           +0.4        0           +23.6     7,042 edges      0        268,162
-lane-b-08   routed        +39.7       0           +18.1     931 edges        0        18,371
-top-a-39    global route  -152.7      -12.695     met       4,863 edges      not run  not recorded
-top-a-39    ECO           +12.2       0           +23.6     4,863 edges      0        not recorded
-top-a-40    ECO           -23.2       not read    +22.4     4,863 edges      0        not recorded
-top-a-41    ECO           +5.2        0           +23.4     4,863 edges      0        268,470
-top-b-07    global route  -16.5       -0.954      met       6,958 edges      not run  not recorded
-top-b-07    ECO           +12.0       0           +24.3     6,958 edges      0        241,616
-top-b-08    ECO           +12.0       0           +24.3     6,958 edges      0        241,616
-==========  ============  ==========  ==========  ========  ===============  =======  ===========
+==========  ============  ==========  ==========  ========  ===============  ========  ===========
+Run         Stage         WNS (ps)    TNS (ns)    Hold      Overflow         DRC       Area (um2)
+==========  ============  ==========  ==========  ========  ===============  ========  ===========
+lane-a-01   placement     -116.1      -4.62       +6.1      not run          not run   not recorded
+lane-a-02   placement     +13.2       0           +1.2      not run          not run   not recorded
+lane-a-03   placement     +17.5       0           +5.5      not run          not run   18,179
+lane-b-01   placement     +10.2       0           +3.6      not run          not run   18,117
+lane-a-04   placement     +18.6       0           +11.0     not run          not run   18,086
+lane-a-04   clock tree    +15.1       0           +21.7     not run          not run   17,977
+lane-a-04   global route  +10.7       0           met       210 edges        not run   18,250
+lane-a-05   placement     +21.0       0           +5.9      not run          not run   18,189
+lane-a-05   clock tree    +15.0       0           +18.5     not run          not run   18,045
+lane-b-02   placement     +20.5       0           -5.9      not run          not run   18,086
+lane-b-02   clock tree    +16.4       0           +18.5     not run          not run   18,106
+lane-b-03   placement     +21.7       0           +3.2      not run          not run   18,188
+lane-b-03   clock tree    +11.8       0           +15.1     not run          not run   18,056
+top-a-01    placement     -281.2      -80.78      +27.4     not run          not run   264,674
+top-a-02    placement     -12.6       -0.039      +24.4     not run          not run   264,889
+top-a-02    clock tree    -2.5        -0.009      +24.3     not run          not run   264,498
+top-a-02    global route  -203.9      -63.2       met       18,848 edges     not run   265,944
+top-a-03    placement     +25.0       0           +30.0     not run          not run   265,028
+top-a-03    clock tree    -10.5       -0.116      +22.9     not run          not run   264,473
+top-a-04    placement     +8.8        0           +29.8     not run          not run   264,796
+top-a-04    clock tree    -56.0       -1.77       +22.7     not run          not run   264,343
+top-a-04    global route  -197.0      -46.5       met       56,054 edges     not run   265,798
+top-a-05    placement     +7.9        0           +29.1     not run          not run   264,980
+top-a-05    clock tree    -60.6       -0.92       +21.4     not run          not run   264,496
+top-a-05    global route  -328.4      -48.3       met       78,533 edges     not run   266,512
+top-a-06    placement     +29.9       0           +29.2     not run          not run   265,169
+top-a-06    clock tree    +9.2        0           +23.4     not run          not run   264,549
+top-a-06    global route  -367.7      -39.7       met       37,546 edges     not run   266,440
+top-a-07    placement     +18.6       0           +26.3     not run          not run   267,204
+top-a-07    clock tree    +14.6       0           +18.5     not run          not run   266,773
+top-a-07    global route  -23.0       -0.028      met       3,033 edges      not run   268,067
+top-b-01    placement     +8.8        0           +26.9     not run          not run   241,006
+top-b-02    placement     -5.5        -0.006      +26.9     not run          not run   243,490
+lane-a-04   routed        +28.5       0           +7.7      210 edges        0         18,250
+lane-a-05   global route  +13.3       0           met       455 edges        not run   18,292
+lane-a-05   routed        +24.2       0           +9.0      455 edges        0         18,292
+lane-b-04   routed        +8.0        0           met       583 edges        1         not recorded
+lane-a-06   routed        +15.7       0           +21.7     314 edges        0         18,277
+lane-b-05   routed        +23.2       0           +24.7     391 edges        0         18,382
+top-a-08    global route  -184.0      -17.1       met       3,249 edges      not run   not recorded
+top-a-09    global route  -115.5      -14.6       met       2,497 edges      not run   not recorded
+top-a-10    global route  failed      failed      failed    GRT-0232         not run   not recorded
+top-a-11    routed        -9.4        -0.031      +27.6     1,631 edges      0         267,677
+top-a-12    routed        +7.0        0           +22.9     3,772 edges      0         267,847
+top-b-03    routed        -45.1       not read    +24.9     31,541 edges     0         241,321
+top-b-03    ECO           +9.5        0           +26.5     31,541 edges     0         not recorded
+lane-a-07   routed        +23.6       0           +24.9     839 edges        0         18,333
+top-a-13    routed        -15.6       not read    +26.2     6,335 edges      0         268,133
+top-a-14    routed        +3.3        0           +21.2     7,647 edges      0         267,963
+lane-b-06   routed        +15.1       0           +24.3     1,034 edges      0         18,301
+top-a-15    ECO           +10.0       0           +25.2     5,874 edges      0         268,161
+top-a-16    ECO           -25.1       not read    +24.5     not recorded     not read  not recorded
+top-a-17    ECO           +10.0       0           +25.2     5,874 edges      0         268,161
+top-b-04    ECO           -44.0       not read    +19.4     58,497 edges     0         241,621
+lane-a-08   routed        +22.5       0           +15.2     649 edges        0         18,304
+top-a-27    ECO           -88.4       not read    +20.0     not recorded     not read  not recorded
+top-a-28    ECO           -13.4       not read    +26.4     not recorded     not read  not recorded
+top-a-29    ECO           -6.7        -0.029      +26.5     7,042 edges      0         268,162
+top-a-30    ECO           -26.2       not read    not read  7,042 edges      not read  not recorded
+top-a-31    ECO           -32.4       not read    +26.0     not recorded     not read  not recorded
+top-a-32    ECO           -32.4       not read    +26.0     not recorded     not read  not recorded
+top-a-33    ECO           -22.1       not read    not read  not recorded     not read  not recorded
+top-a-34    ECO           -16.9       not read    not read  7,042 edges      not read  not recorded
+top-a-35    ECO           -23.4       not read    +26.4     not recorded     not read  not recorded
+top-a-36    ECO           -6.7        -0.029      +26.5     7,042 edges      0         268,162
+top-a-37    ECO           -44.3       not read    +26.5     not recorded     not read  not recorded
+lane-b-07   routed        +14.6       0           +16.6     1,008 edges      0         18,333
+top-b-05    routed        -63.5       not read    not read  57,822 edges     0         not recorded
+top-b-05    ECO           failed      failed      failed    57,822 edges     800       not recorded
+top-b-06    global route  -3.7        -0.011      met       4,049 edges      not run   241,543
+top-b-06    ECO           +14.0       0           +24.4     4,049 edges      0         241,927
+top-a-38    ECO           +0.4        0           +23.6     7,042 edges      0         268,162
+lane-b-08   routed        +39.7       0           +18.1     931 edges        0         18,371
+top-a-39    global route  -152.7      -12.695     met       4,863 edges      not run   not recorded
+top-a-39    ECO           +12.2       0           +23.6     4,863 edges      0         not recorded
+top-a-40    ECO           -23.2       not read    +22.4     4,863 edges      0         not recorded
+top-a-41    ECO           +5.2        0           +23.4     4,863 edges      0         268,470
+top-b-07    global route  -16.5       -0.954      met       6,958 edges      not run   not recorded
+top-b-07    ECO           +12.0       0           +24.3     6,958 edges      0         241,616
+top-b-08    ECO           +12.0       0           +24.3     6,958 edges      0         241,616
+==========  ============  ==========  ==========  ========  ===============  ========  ===========
 
 From the clock tree on, clocks are propagated. At global route the slacks are
 those of the flow's own report, which times both corners, and hold is met

@@ -242,7 +242,7 @@ given a missing view (``--lane-lib build/clock/none_{corner}.lib``) fails
 before any session starts.
 
 Top after the ECO and the kit-cell reset selects
------------------------------------------------
+------------------------------------------------
 
 Run top-a-17, the layout of the top's last sign-off run, reads at SS:
 

@@ -41,8 +41,10 @@ Outline             704.496 x     704.496 x
                     440.10 um     396.90 um
 Ratio               1.601         (9.8% less
                                   height)
-Side pin band       39.69 um from 186.84 um
-                    below the north edge
+Side pin band       39.69 um      39.69 um
+                    from 186.84   from 186.84
+                    um below the  um below the
+                    north edge    north edge
 ==================  ============  ============
 
 The memories keep the arrangement of the plan: a column memory and a prefix
