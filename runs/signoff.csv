@@ -53,17 +53,17 @@ lue_top-b,bench_count_queries_per_cycle,8
 lue_top-b,bench_cycles,20127
 lue_top-b,bench_inverse_interval_cycles,7
 lue_top-b,bench_inverse_latency_cycles,570
-lue_top-b,cell_area_um2,15182.9
+lue_top-b,cell_area_um2,14872.4
 lue_top-b,core_area_um2,272344
 lue_top-b,die_area_um2,273528
-lue_top-b,excepted_endpoints,1407
+lue_top-b,excepted_endpoints,1393
 lue_top-b,exceptions,17
-lue_top-b,hold_slack_ns,0.008753
+lue_top-b,hold_slack_ns,0.009667
 lue_top-b,max_delays_ns,10.901
 lue_top-b,multicycles,3
 lue_top-b,period_ns,0.901
-lue_top-b,power_mw,685.261
-lue_top-b,setup_slack_ns,0.01771
-lue_top-b,synth_cells,72867
+lue_top-b,power_mw,690.209
+lue_top-b,setup_slack_ns,0.019928
+lue_top-b,synth_cells,73040
 lue_top-b,timed_endpoints,73686
-lue_top-b,wire_length_um,1.6462e+06
+lue_top-b,wire_length_um,1.67802e+06

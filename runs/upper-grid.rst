@@ -156,3 +156,45 @@ the clock-tree report (58.9 ps at worst at SS) and the SLVT share (lane
 +5.2 ps of setup at SS and +8.8 ps of hold at FF, the latter 1.3 ps worse
 than the top's own view, inside a lane. CI's test command, from an empty
 clone of commit ace728e, rebuilt top-a-41 to the same +5.18 ps and passed.
+
+Top-b-08 sign-off
+-----------------
+
+The top's second whole run of revision B (``signoff run signoff/lue_top.toml
+-D revision=b -j 10 --record``, 22:11 to 23:43 on 26 December, commit
+fe7111c) took top-b-08 with lane-b-08's views:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1628 s
+            fail drop/VDD: 3.0383 % (at most 1.5), 21.3 mV at u_lane_5 (440.874, 84.963)
+            fail drop/VSS: 2.7967 % (at most 1.5), 19.6 mV at u_lane_4 (440.874, 302.913)
+    PASS  slack        36 of 36 items passed, 777 s
+    PASS  lvs          7 of 7 items passed, 1645 s
+    PASS  clocks       16 of 16 items passed, 2498 s
+    PASS  drc          3 of 3 items passed, 5507 s
+    SIGNOFF OPEN lue_top-b (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met with 19.9 ps at SS and hold with 9.7 ps at FF, the skew at the
+top's registers is 65.2 ps, port skew 7.8 ps and clock-pin slew 38.7 ps at
+TT. The deck ran on 554 of the die's 2,769 windows.
+
+The lumped lane nodes fell from 4.65% and 5.19% (top-b-06) to 3.04% and
+2.80%, and stay under the 'tool:' row. The own checks pass:
+
+::
+
+    PASS VDD: 0.675% (4.73 mV) at FILLER_623_4885 M1 (264.3570, 168.7500), at most 1.5%, over 318057 nodes
+    PASS VSS: 0.822% (5.75 mV) at clkbuf_8_5_0_clk M1 (619.0290, 168.4800), at most 1.5%, over 318057 nodes
+    PASS VDD: 0.783% (5.48 mV) at u_lane_7 (618.1380, 84.9630), at most 1.5%; 8 lanes at 81.1 mW each, spread over at least 16213 pin nodes
+    PASS VSS: 0.585% (4.09 mV) at u_lane_6 (618.1380, 302.9130), at most 1.5%; 8 lanes at 81.1 mW each, spread over at least 16213 pin nodes
+
+Own checks on top-b-08 and lane-b-08, all passed: equivalence with the RTL
+at both levels, the scan shift through 56 chains, the four-state reset run,
+the clock-tree reports (52.7 ps and 56.5 ps at worst at SS) and the SLVT
+share (lane 17.4%, top 23.1%, block 18.5%). Flat timing reads +12.0 ps of
+setup at SS and +9.5 ps of hold at FF, 0.3 ps worse than the top's own view,
+inside a lane.
+
+A second draw of lane-b-08's deck windows (``--only drc --seed 2``, 58 of
+289) passed.
