@@ -198,3 +198,7 @@ inside a lane.
 
 A second draw of lane-b-08's deck windows (``--only drc --seed 2``, 58 of
 289) passed.
+
+A second draw of top-a-41's deck windows (``signoff run signoff/lue_top.toml
+--only drc --seed 2 -j 14``, alone on the machine, 23:47 to 01:01) passed on
+639 of the 3,195 windows in 4,189 s. No second draw was run on top-b-08.
