@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Proves a netlist of the flow equal to the RTL with gatesyn and eqcheck."""
+"""Proves a netlist of the flow equal to the RTL, or to the other revision's
+netlist, with gatesyn and eqcheck."""
 
 import argparse
 import hashlib
@@ -78,6 +79,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["lue_lane", "lue_top"])
     parser.add_argument("--revision", default="a")
     parser.add_argument("--netlist", required=True, help="netlist of the flow to prove")
+    parser.add_argument("--reference", help="netlist of the other revision, proved against in place of the RTL")
     parser.add_argument("--out", required=True, help="working folder, made anew")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -103,25 +105,26 @@ def main():
             if not pathlib.Path(path).is_file():
                 raise EquivError("missing input %s" % path)
 
-        # synthesis once more, for the stages
-        environment = dict(os.environ)
-        environment.update({name: settings[name] for name in SYNTH_SETTINGS if name.startswith("SYNTH_")})
-        environment.update({"SYNTH_OUT_DIR": str(inputs / "synth"), "SYNTH_THREADS": str(args.threads),
-                            "EQUIV_STAGES": str(inputs / "stages"), "EQUIV_FLOW_SCRIPT": settings["SYNTH_SCRIPT"]})
-        print("equiv: synthesis of %s with its stages" % args.level)
-        code = run(["gatesyn", str(HERE / "stages.tcl")], out / "synth.log", 1800, env=environment)
-        resynthesized = inputs / "synth" / ("%s.v" % settings["SYNTH_TOP"])
-        if code != 0 or not resynthesized.is_file():
-            raise EquivError("synthesis failed (exit %d), see %s" % (code, out / "synth.log"))
-        if not pathlib.Path(settings["NETLIST"]).is_file():
-            print("equiv: note: the flow has no synthesized netlist at %s" % settings["NETLIST"])
-        elif digest(resynthesized) != digest(settings["NETLIST"]):
-            print("equiv: note: synthesis of the current RTL differs from the flow's netlist %s, "
-                  "so the stages guide the proof less" % settings["NETLIST"])
-        else:
-            print("equiv: synthesis gives the flow's netlist byte for byte")
+        # synthesis once more, for the stages that guide a proof against the RTL
+        if not args.reference:
+            environment = dict(os.environ)
+            environment.update({name: settings[name] for name in SYNTH_SETTINGS if name.startswith("SYNTH_")})
+            environment.update({"SYNTH_OUT_DIR": str(inputs / "synth"), "SYNTH_THREADS": str(args.threads),
+                                "EQUIV_STAGES": str(inputs / "stages"), "EQUIV_FLOW_SCRIPT": settings["SYNTH_SCRIPT"]})
+            print("equiv: synthesis of %s with its stages" % args.level)
+            code = run(["gatesyn", str(HERE / "stages.tcl")], out / "synth.log", 1800, env=environment)
+            resynthesized = inputs / "synth" / ("%s.v" % settings["SYNTH_TOP"])
+            if code != 0 or not resynthesized.is_file():
+                raise EquivError("synthesis failed (exit %d), see %s" % (code, out / "synth.log"))
+            if not pathlib.Path(settings["NETLIST"]).is_file():
+                print("equiv: note: the flow has no synthesized netlist at %s" % settings["NETLIST"])
+            elif digest(resynthesized) != digest(settings["NETLIST"]):
+                print("equiv: note: synthesis of the current RTL differs from the flow's netlist %s, "
+                      "so the stages guide the proof less" % settings["NETLIST"])
+            else:
+                print("equiv: synthesis gives the flow's netlist byte for byte")
 
-        # reference, with the scan outputs taken off
+        # reference of the RTL, with the scan outputs taken off, and its boxes
         command = ["gatesyn", "ref", "--top", settings["SYNTH_TOP"]]
         for library in libraries:
             command += ["--lib", library]
@@ -136,17 +139,28 @@ def main():
         if "stop" in kinds:
             raise EquivError("the reference stopped on a finding, see %s" % (inputs / "findings.txt"))
         golden_x = "dont_care" if kinds & X_FINDINGS else "free"
-        if golden_x == "dont_care":
+        if golden_x == "dont_care" and not args.reference:
             print("equiv: note: the RTL holds %s, so an x of the reference may take any value"
                   % ", ".join(sorted(kinds & X_FINDINGS)))
 
         text, removed = without_scan_outputs(netlist.read_text(), settings["SYNTH_TOP"])
         (inputs / "net.v").write_text(text)
         print("equiv: %s copied without scan_out and %d physical-only cells" % (netlist, removed))
+        golden, hints, against = "in/ref.v", "['in/stages']", "the RTL"
+
+        # the other revision's netlist as the golden design, its scan chains held off too
+        if args.reference:
+            reference = pathlib.Path(args.reference)
+            if not reference.is_file():
+                raise EquivError("missing reference netlist %s" % reference)
+            text, removed = without_scan_outputs(reference.read_text(), settings["SYNTH_TOP"])
+            (inputs / "golden.v").write_text(text)
+            print("equiv: %s copied without scan_out and %d physical-only cells" % (reference, removed))
+            golden, hints, against, golden_x = "in/golden.v", "[]", str(reference), "free"
 
         job = string.Template(template.read_text()).substitute(
             libraries=", ".join("'%s'" % library for library in libraries),
-            golden_x=golden_x, threads=args.threads, budget=args.budget)
+            golden=golden, hints=hints, golden_x=golden_x, threads=args.threads, budget=args.budget)
         (out / "job.yaml").write_text(job)
 
         print("equiv: proof in %s, at most %d s" % (out, args.budget))
@@ -163,7 +177,7 @@ def main():
                 print("equiv: " + line.split("] ", 3)[-1])
         if code != 0:
             raise EquivError("%s (exit %d), see %s" % (EXITS.get(code, "unknown exit"), code, out / "eqcheck.log"))
-        print("equiv: %s equal to the RTL of %s" % (netlist, args.level))
+        print("equiv: %s equal to %s of %s" % (netlist, against, args.level))
     except EquivError as error:
         print("FAIL: %s" % error)
         sys.exit(1)
