@@ -83,7 +83,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing clock_tree top_drop top_drop_spread bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing clock_tree pin_order pin_compare top_drop top_drop_spread bumps image check grid clean FORCE
 
 all: lane top
 
@@ -222,6 +222,26 @@ top_drop_spread:
 		--db $(ROOT)/build/lue_top-$(REVISION)/results/asap7/lue_top/$(TOP_VARIANT)/6_final.odb \
 		--power build/signoff/lue_top-$(REVISION)/power/instances.tsv --out build/drop/$(REVISION)
 
+# Pin order of the routed level, one line a pin, for the hand-off
+# It reads the final DEF as it stands, since the top's comes from the ECO.
+pin_order:
+	@test -f $(FINAL_DIR)/$(LEVEL).def || { echo "no final layout of $(LEVEL)-$(REVISION), run make final"; exit 1; }
+	python3 scripts/pin_order.py write --def $(FINAL_DIR)/$(LEVEL).def --level $(LEVEL) --revision $(REVISION) \
+		--run '$(or $(RUN),$(LEVEL)-$(REVISION))' --out $(FINAL_DIR)/$(LEVEL).pins
+
+# Both revisions' top pin orders and revision B's against A's. The copies in
+# doc/pins are made with PIN_DIR=$(ROOT)/doc/pins and the runs' names.
+PIN_DIR ?= $(ROOT)/build/pins
+RUN_a ?= lue_top-a
+RUN_b ?= lue_top-b
+
+pin_compare:
+	@mkdir -p $(PIN_DIR)
+	$(foreach rev,a b,python3 scripts/pin_order.py write --def build/lue_top-$(rev)/final/lue_top.def \
+		--level lue_top --revision $(rev) --run $(RUN_$(rev)) --out $(PIN_DIR)/lue_top_$(rev).txt &&) true
+	python3 scripts/pin_order.py compare --a $(PIN_DIR)/lue_top_a.txt --b $(PIN_DIR)/lue_top_b.txt \
+		--a-name $(RUN_a) --b-name $(RUN_b) --out $(PIN_DIR)/comparison.txt
+
 # Feed points under the top's bumps for sign-off's drop analysis, generated
 # from the floorplan's M9 straps and committed
 bumps: $(BUILD)/lue_top_floorplan.def
@@ -268,7 +288,8 @@ $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 # The test command of CI. Each step fails the run. The flow goes through
 # detailed routing at both levels; negative slack and router violations pass
 # only where signoff/pending lists them, and the last netlist of each level is
-# proved equal to the RTL.
+# proved equal to the RTL. The top's pin order must be the one committed in
+# doc/pins.
 SIGNOFF ?= signoff
 SOURCE_CHECKS = lock,design,bench,coverage,mutants
 
@@ -292,6 +313,7 @@ test-units:
 	$(MAKE) -C tests/unit/top_arith all
 	python3 -m pytest -q -c tests/model/pytest.ini tests/model
 	$(MAKE) -f tests/assert_fail/Makefile
+	$(MAKE) -f tests/gate/Makefile fault-pins
 
 test-sources:
 	$(SIGNOFF) run signoff/lue_lane.toml --only $(SOURCE_CHECKS) -j $(THREADS)
@@ -313,6 +335,9 @@ test-flow:
 	python3 scripts/drc_gate.py --name lue_top-a \
 		--report build/lue_top-a/reports/asap7/lue_top/eco/5_route_drc.rpt
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_final.txt --name lue_top-a-routed
+	$(MAKE) final_views pin_order LEVEL=lue_top REVISION=a
+	tail -n +2 build/lue_top-a/final/lue_top.pins > build/lue_top-a/pins_built.txt
+	tail -n +2 doc/pins/lue_top_a.txt | diff - build/lue_top-a/pins_built.txt
 	$(MAKE) clock_tree LEVEL=lue_lane REVISION=a
 	$(MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=a
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
@@ -341,14 +366,18 @@ signoff:
 	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \
 	exit $$status
 
-# The hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and the
-# SDC of each mode, as far as the level has been built.
+# The hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF, the
+# SDC of each mode and the pin order, as far as the level has been built, and
+# for revision B the comparison of its top pins with revision A's.
 HANDOFF = $(ROOT)/build/handoff/$(REVISION)
 
 handoff:
+	$(MAKE) --no-print-directory pin_order LEVEL=lue_lane REVISION=$(REVISION)
+	$(MAKE) --no-print-directory pin_order LEVEL=lue_top REVISION=$(REVISION)
 	@for level in lue_lane lue_top; do \
 		mkdir -p $(HANDOFF)/$$level; \
 		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
 		ls build/$$level-$(REVISION)/final/ >/dev/null 2>&1 || { echo "$$level: no final views"; exit 1; }; \
 		cp build/$$level-$(REVISION)/final/* $(HANDOFF)/$$level/; \
 	done
+	$(if $(filter b,$(REVISION)),$(MAKE) --no-print-directory pin_compare PIN_DIR=$(HANDOFF))

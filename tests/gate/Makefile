@@ -50,8 +50,8 @@ WATCH_lue_lane := clk:up_valid,up_op,up_busy
 WATCH_lue_top := clk:in_ready,out_valid,out_kind clk_ring:ring_out_valid,ring_out_done,ring_out_write
 SETTINGS_lue_lane := dn_lane_id=3\'d5
 
-.PHONY: all netlist cells scan xcheck equiv-synth equiv-layout vt faults \
-	fault-scan-cut fault-scan-enable fault-xcheck fault-equiv fault-vt
+.PHONY: all netlist cells scan xcheck equiv-synth equiv-layout equiv-revisions vt faults \
+	fault-scan-cut fault-scan-enable fault-xcheck fault-equiv fault-equiv-revisions fault-vt fault-pins
 
 all: scan xcheck equiv-layout
 
@@ -101,6 +101,15 @@ equiv-synth equiv-layout: equiv-%:
 
 equiv-layout: $(LAYOUT_NETLIST)
 
+# revision B's layout netlist proved against revision A's, both from files
+# that the two revisions' runs of the targets above left
+REVISION_NETLIST = $(ROOT)/build/gate/$(LEVEL)-$(1)/$(STAGE).v
+
+equiv-revisions:
+	@test -n "$(EQUIV_RUN)" || { echo "EQUIV_RUN is not defined, the tools' equivalence include provides it"; exit 1; }
+	$(EQUIV_RUN) --level $(LEVEL) --revision a --out $(ROOT)/build/gate/$(LEVEL)-revisions \
+		--netlist $(call REVISION_NETLIST,b) --reference $(call REVISION_NETLIST,a) $(addprefix --make ,$(EQUIV_MAKE))
+
 # SLVT share of both levels and the block, from the layouts
 VT_LANE ?= $(ROOT)/build/lue_lane-$(REVISION)/lue_lane_placed.def
 VT_TOP ?= $(ROOT)/build/lue_top-$(REVISION)/lue_top_placed.def
@@ -116,7 +125,7 @@ expect_failure = if $(1) > $(2) 2>&1; then echo "the check passed on a bad netli
 	grep -q '$(3)' $(2) || { echo "the check failed for another reason, see $(2)"; tail $(2); exit 1; }; \
 	grep 'FAIL' $(2)
 
-faults: fault-scan-cut fault-scan-enable fault-xcheck fault-equiv fault-vt
+faults: fault-scan-cut fault-scan-enable fault-xcheck fault-equiv fault-equiv-revisions fault-vt fault-pins
 
 fault-scan-cut fault-scan-enable fault-xcheck fault-equiv: $(ROOT)/build/gate/lue_lane-$(REVISION)/$(STAGE).v $(CELLS)
 
@@ -148,6 +157,23 @@ fault-equiv:
 	$(MUTATE) --swap-gate up_valid -o $(FAULTS)/swapped_gate.v
 	@$(call expect_failure,$(EQUIV_RUN) --level lue_lane --revision $(REVISION) --netlist $(FAULTS)/swapped_gate.v \
 		--out $(FAULTS)/swapped_gate $(addprefix --make ,$(EQUIV_MAKE)),$(FAULTS)/swapped_gate.log,not equivalent)
+
+fault-equiv-revisions:
+	@test -n "$(EQUIV_RUN)" || { echo "EQUIV_RUN is not defined, the tools' equivalence include provides it"; exit 1; }
+	@mkdir -p $(FAULTS)
+	python3 $(ROOT)/tests/gate/mutate.py --top lue_lane --netlist $(ROOT)/build/gate/lue_lane-b/$(STAGE).v \
+		--swap-gate up_valid -o $(FAULTS)/swapped_gate_b.v
+	@$(call expect_failure,$(EQUIV_RUN) --level lue_lane --revision a --netlist $(FAULTS)/swapped_gate_b.v \
+		--reference $(ROOT)/build/gate/lue_lane-a/$(STAGE).v --out $(FAULTS)/swapped_gate_b \
+		$(addprefix --make ,$(EQUIV_MAKE)),$(FAULTS)/swapped_gate_b.log,up_valid.*differs)
+
+# one west pin of revision B's committed pin order moved down by a track
+fault-pins:
+	@mkdir -p $(FAULTS)
+	awk '$$1 == "west" && !done { $$6 = sprintf("%.3f", $$6 + 0.144); done = 1 } { print }' \
+		$(ROOT)/doc/pins/lue_top_b.txt > $(FAULTS)/moved_pin.txt
+	@$(call expect_failure,python3 $(ROOT)/scripts/pin_order.py compare --a $(ROOT)/doc/pins/lue_top_a.txt \
+		--b $(FAULTS)/moved_pin.txt,$(FAULTS)/moved_pin.log,moved from west)
 
 fault-vt:
 	@mkdir -p $(FAULTS)
