@@ -9,10 +9,30 @@ The ports and the protocol are in the interface document.
 Views
 -----
 
-Each revision is delivered as a routed database, GDS, an abstract LEF, one
-Liberty view for each corner, the final netlist, SPEF for each corner and the
-SDC of each mode. ``make handoff`` collects them under ``build/handoff/``, as
-far as each level has been built.
+Each revision is delivered as a routed database (DEF), GDS, an abstract LEF,
+one Liberty view for each corner, the final netlist, SPEF for each corner, the
+SDC of each mode and the pin order. ``make handoff`` collects them under
+``build/handoff/``, as far as each level has been built, and adds the
+comparison of revision B's pins with revision A's.
+
+The top's views are written from the layout after its timing ECO, one session
+for each corner, and each reads the lanes' views of the same corner. The
+timing models leave out the path exceptions that name ``-through`` or ``-to``
+points, so they can be tighter than the block itself. Their worst internal
+slacks match the block's own runs:
+
+=========  ===================  ===================
+Corner     Revision A, setup    Revision B, setup
+           and hold (ps)        and hold (ps)
+=========  ===================  ===================
+slow       +5.2, +22.9          +11.4, +22.0
+typical    +138.6, +16.6        +139.7, +15.4
+fast       +195.7, +10.1        +204.2, +9.8
+=========  ===================  ===================
+
+These figures come from the views of runs top-a-41 and top-b-08. The SDC
+files source the sign-off command's helper script, which the chip's own
+timing setup must provide or replace.
 
 Clocks
 ------
@@ -57,7 +77,17 @@ edge, all inside the band of height that both revisions' spines cover. No west
 or east pin lies in the southern tenth of the outline. Clocks, resets and scan
 are on the north edge and the ring on the south edge. In revision B the west,
 east and north pins keep their offsets from the north-west corner and the ring
-pins keep their order on the new south edge.
+pins keep their order and their offsets from the west edge on the new south
+edge.
+
+The pin order of each revision, one line for each of the 893 signal pins with
+its edge, place in the order, layer and offsets from the north-west corner,
+is in ``doc/pins/lue_top_a.txt`` and ``doc/pins/lue_top_b.txt``, and the
+comparison of the two in ``doc/pins/comparison.txt``. They are written by
+``make pin_compare`` from the routed layouts of runs top-a-41 and top-b-08
+(118 pins on the north edge, 259 on the west, 422 on the east and 94 on the
+south), and no pin differs. The test command checks that the flow still
+writes revision A's order as committed.
 
 Power
 -----

@@ -68,4 +68,30 @@ $(BUILD)/timing_final.txt: $(ECO_RESULTS)/6_final.odb \
 	$(shell grep -qsF '$(ECO_RESULTS)/6_final.odb' $(BUILD)/timing_final.txt || echo FORCE)
 endif
 
+# The top's views for chip integration, from the ECO's final layout: an
+# abstract, and at each corner its extracted wires and a timing model, one
+# session a corner, with the lanes' views of that corner
+ifeq ($(LEVEL),lue_top)
+TOP_VIEW_CORNERS = slow typical fast
+
+final_views: $(foreach corner,$(TOP_VIEW_CORNERS),$(FINAL_DIR)/lue_top_$(corner).lib) $(FINAL_DIR)/lue_top.lef
+
+$(FINAL_DIR)/views.sdc: $(ROOT)/constraints/lue_top/func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(FINAL_DIR)/lue_top.lef: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	DESIGN_DB=$< VIEW_LEF=$@ $(PNR) $(ROOT)/flow/common/write_lef.tcl
+
+# The lanes' views are read, not made: a rule for them here would take the
+# top's database as the lane's.
+$(FINAL_DIR)/lue_top_%.lib: $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/views.sdc
+	@test -f $(LANE_VIEWS)/lue_lane_$*.lib || { echo "no lane view $(LANE_VIEWS)/lue_lane_$*.lib"; exit 1; }
+	DESIGN_DB=$< VIEW_LEVEL=lue_top VIEW_CORNER=$* VIEW_SDC=$(FINAL_DIR)/views.sdc VIEW_LIB=$@ \
+		VIEW_EXTRA_LIBS=$(LANE_VIEWS)/lue_lane_$*.lib LIB_DIR=$(LIB_DIR) \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR) $(ROOT)/flow/common/final_views.tcl > $(BUILD)/views_$*.log 2>&1 \
+		|| { tail $(BUILD)/views_$*.log; exit 1; }
+endif
+
 .DEFAULT_GOAL := $(eco_default_goal)

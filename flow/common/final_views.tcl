@@ -1,4 +1,4 @@
-# Timing view of the routed lane at one corner, from extracted wires
+# Timing view of a routed level at one corner, from extracted wires
 
 set corner_tag [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 foreach vt {LVT RVT SLVT} {
@@ -8,6 +8,13 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
     read_liberty $::env(LIB_DIR)/$macro.lib
+}
+
+# the top's lanes, at the same corner
+if { [info exists ::env(VIEW_EXTRA_LIBS)] } {
+    foreach library $::env(VIEW_EXTRA_LIBS) {
+        read_liberty $library
+    }
 }
 
 read_db $::env(DESIGN_DB)
@@ -21,4 +28,4 @@ read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name lue_lane_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_LEVEL)_$::env(VIEW_CORNER) $::env(VIEW_LIB)

@@ -60,16 +60,14 @@ $(FINAL_DIR)/$(LEVEL).%: $(ROUTE_RESULTS)/6_final.% FORCE
 	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
 
 # The lane's views from the routed layout, with extracted wires, one session
-# for each corner. The top reads them from the lane's final folder.
+# for each corner. The top reads them from the lane's final folder. The top's
+# own views come from its ECO, in eco.mk.
 ROUTED_VIEWS = $(ROOT)/build/lue_lane-$(REVISION)/final
 ROUTED_VIEW_CORNERS = slow typical fast
 
 ifeq ($(LEVEL),lue_lane)
 final_views: $(foreach corner,$(ROUTED_VIEW_CORNERS),$(ROUTED_VIEWS)/lue_lane_$(corner).lib) \
 	$(ROUTED_VIEWS)/lue_lane.lef
-else
-final_views:
-	$(error only the lane is hardened; make final_views LEVEL=lue_lane)
 endif
 
 $(ROUTED_VIEWS)/views.sdc: $(ROOT)/constraints/lue_lane/func.sdc
@@ -81,7 +79,7 @@ $(ROUTED_VIEWS)/lue_lane.lef: $(ROUTE_RESULTS)/6_final.odb
 	DESIGN_DB=$< VIEW_LEF=$@ $(PNR) $(ROOT)/flow/common/write_lef.tcl
 
 $(ROUTED_VIEWS)/lue_lane_%.lib: $(ROUTE_RESULTS)/6_final.odb $(ROUTED_VIEWS)/views.sdc
-	DESIGN_DB=$< VIEW_CORNER=$* VIEW_SDC=$(ROUTED_VIEWS)/views.sdc VIEW_LIB=$@ \
+	DESIGN_DB=$< VIEW_LEVEL=lue_lane VIEW_CORNER=$* VIEW_SDC=$(ROUTED_VIEWS)/views.sdc VIEW_LIB=$@ \
 		LIB_DIR=$(LIB_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		$(PNR) $(ROOT)/flow/common/final_views.tcl
 
