@@ -346,16 +346,24 @@ test-flow:
 
 # Every level from its sources to GDS, then the sign-off command and the
 # project's own gate-level checks. A failing level does not stop the next
-# one, and the target fails if any step failed.
+# one, and the target fails if any step failed. Revision B's run also
+# compares its pins and netlists with revision A's, which must have been
+# built in the same tree. SIGNOFF_JOBS sets the sign-off command's parallel
+# jobs apart from the flow's fixed THREADS.
+SIGNOFF_JOBS ?= $(THREADS)
+REVISION_CHECKS_b = $(MAKE) pin_compare || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-revisions LEVEL=lue_lane STAGE=6_final || status=1; \
+	$(MAKE) -f tests/gate/Makefile equiv-revisions LEVEL=lue_top STAGE=6_final || status=1;
+
 .PHONY: signoff handoff
 
 signoff:
 	@status=0; \
 	$(MAKE) lane route final final_views LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
-	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) top cts route eco LEVEL=lue_top REVISION=$(REVISION) || status=1; \
-	$(MAKE) final ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
-	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(THREADS) || status=1; \
+	$(MAKE) final final_views pin_order ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) top_drop REVISION=$(REVISION) || status=1; \
 	$(MAKE) top_drop_spread REVISION=$(REVISION) || status=1; \
 	$(MAKE) clock_tree LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
@@ -364,6 +372,7 @@ signoff:
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE_TOP) || status=1; \
 	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \
+	$(REVISION_CHECKS_$(REVISION)) \
 	exit $$status
 
 # The hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF, the
