@@ -111,7 +111,10 @@ lane A's cells, 20.5% of top A's and 14.3% of block A's, and at 17.4%,
 described in ``clock-tree-a.rst`` and ``top-a.rst``, revision B's lane-b-07,
 top-b-05 and top-b-06 in ``revision-b.rst``, and the upper straps, the bump
 plan and the clock-slew fixes of top-a-39 to top-a-41, lane-b-08, top-b-07
-and top-b-08 in ``upper-grid.rst``, with their sign-off runs. The ECO rows
+and top-b-08 in ``upper-grid.rst``, with their sign-off runs. The hand-off
+of these four layouts, with the top's own views, the pin orders and the
+proofs of revision B's netlists against A's, is in ``handoff.rst``. It
+changed no layout. The ECO rows
 give the flow's own final figures, and "not read" where the run was judged
 before its final report or its report was not kept.
 Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up
