@@ -65,7 +65,8 @@ First round
      - floorplan check on both revisions, which also compares B's pin
        offsets from the north-west corner with A's (runs top-a-17 and
        top-b-04); B is now 704.496 x 388.26 um with a 52.92 um spine, and the
-       band is 33.21 um
+       band is 33.21 um; the routed tops' pin orders compared, none of 893
+       moved (top-a-41 and top-b-08, ``doc/pins/``)
    * - R7
      - About 1,410 wires cross the middle of the spine against 1,236 tracks
        in B.
