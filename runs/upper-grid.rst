@@ -201,4 +201,9 @@ A second draw of lane-b-08's deck windows (``--only drc --seed 2``, 58 of
 
 A second draw of top-a-41's deck windows (``signoff run signoff/lue_top.toml
 --only drc --seed 2 -j 14``, alone on the machine, 23:47 to 01:01) passed on
-639 of the 3,195 windows in 4,189 s. No second draw was run on top-b-08.
+639 of the 3,195 windows in 4,189 s. A second draw of top-b-08's windows
+(``--only drc --seed 2 -j 11``, 01:56 to 03:08 on 27 December, beside other
+runs) passed too::
+
+    PASS  drc          3 of 3 items passed, 4286 s
+            note: the deck ran on 554 of the die's 2769 windows; --seed draws others
