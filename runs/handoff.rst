@@ -90,5 +90,12 @@ Not checked
   B's netlists run in ``make signoff REVISION=b`` and by hand, not in CI.
 * The top's timing models were compared with the block only through the
   worst slacks above, not path by path.
+* The lane's view sessions time the lane alone from its SDC without
+  ``set_driving_cell``, so its input ports switch with no slew. Their worst
+  hold reads -2.05, -1.31 and -0.50 ps at slow, typical and fast (at fast,
+  ``dn_data[60]`` into ``u_input.data[60]``, the only path read), where the
+  lane's own sign-off run, with the driving cell, passes with +5.2 ps. In
+  place, the lanes' inputs are timed by the top's sign-off (+10.0 ps of
+  hold at FF) and by flat timing (+26.0 ps into the lanes at FF).
 * The SDC files in the hand-off source the sign-off command's helper script,
   which the chip's timing setup must provide or replace.
