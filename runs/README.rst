@@ -114,9 +114,9 @@ plan and the clock-slew fixes of top-a-39 to top-a-41, lane-b-08, top-b-07
 and top-b-08 in ``upper-grid.rst``, with their sign-off runs. The hand-off
 of these four layouts, with the top's own views, the pin orders and the
 proofs of revision B's netlists against A's, is in ``handoff.rst``. It
-changed no layout. ``clean-signoff-a.rst`` records ``make signoff`` of
+changed no layout. ``clean-signoff.rst`` records ``make signoff`` of
 revision A from a clean checkout, which rebuilt lane-a-08 and top-a-41 byte
-for byte. The ECO rows
+for byte, and the rebuild of lane-b-08 and top-b-08 in the same tree. The ECO rows
 give the flow's own final figures, and "not read" where the run was judged
 before its final report or its report was not kept.
 Earlier, lane-a-05 and top-a-07 were the first runs of the RTL with the up

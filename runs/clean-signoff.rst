@@ -1,5 +1,5 @@
-Sign-off of revision A from a clean checkout
-============================================
+Sign-off from a clean checkout
+==============================
 
 The earlier sign-off runs of lane-a-08 and top-a-41 were made on layouts
 built step by step in a working tree. To show that the committed files alone
@@ -69,10 +69,21 @@ Four-state reset run              control outputs known at both levels
 SLVT share                        lane 12.9%, top 20.5%, block 14.3%
 ================================  ==============================================
 
+Revision B rebuilt
+------------------
+
+In the same tree, after revision A, we rebuilt revision B's lane and top
+through the top's ECO, views and pin order (05:35 to 06:04), compared the
+pins with revision A's and proved both levels' netlists against the RTL and
+against revision A's. The final DEF, netlist and views of lane-b-08 and
+top-b-08 came out byte for byte the same, and the GDS files differ only in
+their date stamps (as do revision A's). The top meets setup by 12.00 ps at
+SS and hold by 24.31 ps in the flow's own report, the pin comparison finds
+none of the 893 pins moved, and all four proofs passed.
+
 Not run
 -------
 
-Revision B was not rebuilt from a clean checkout in this session. Its
-figures come from lane-b-08 and top-b-08 as built in the working tree
-(``upper-grid.rst``), and its pin comparison and revision proofs from
-``handoff.rst``. The rule deck ran on its default draw of windows only.
+The sign-off command was not run on the rebuilt revision B. Its sign-off
+figures come from the runs of lane-b-08 and top-b-08 on the same layouts
+(``upper-grid.rst``). The rule deck ran on its default draw of windows only.
