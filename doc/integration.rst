@@ -31,7 +31,7 @@ fast       +195.7, +10.1        +204.2, +9.8
 =========  ===================  ===================
 
 These figures come from the views of runs top-a-41 and top-b-08. The SDC
-files source the sign-off command's helper script, which the chip's own
+files source the sign-off command's SDC procedures, which the chip's own
 timing setup must provide or replace.
 
 Clocks

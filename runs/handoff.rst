@@ -97,5 +97,5 @@ Not checked
   lane's own sign-off run, with the driving cell, passes with +5.2 ps. In
   place, the lanes' inputs are timed by the top's sign-off (+10.0 ps of
   hold at FF) and by flat timing (+26.0 ps into the lanes at FF).
-* The SDC files in the hand-off source the sign-off command's helper script,
-  which the chip's timing setup must provide or replace.
+* The SDC files in the hand-off source the sign-off command's SDC
+  procedures, which the chip's timing setup must provide or replace.
