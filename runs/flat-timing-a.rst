@@ -288,11 +288,12 @@ the reference and not from the layout.
 Reference on the top's registers
 --------------------------------
 
-The constraints take their reference from the helper that they source,
-which lists the registers that the session sees. In the flat run the script
-now narrows that list to the top's own registers each time the constraints
-source the helper (``top_registers_only`` in ``scripts/flat_timing.tcl``),
-and fails if the helper has neither of the lists that it narrows. The same
+The constraints take their reference from the sign-off command's SDC
+procedures, which they source and which list the registers that the session
+sees. In the flat run the script now narrows that list to the top's own
+registers each time the constraints source the procedures
+(``top_registers_only`` in ``scripts/flat_timing.tcl``), and fails if they
+hold neither of the lists that it narrows. The same
 layouts then gave, in ps (run of 07:25 on 26 December, ``make flat_timing``
 with two threads a session):
 
