@@ -1,5 +1,5 @@
 # Lane partition: sign-off configuration of the implementation.
-include = "signoff/lue_lane.limits.toml"
+include = ["signoff/lue_lane.limits.toml", "signoff/lue_lane_outline_$revision.toml"]
 name = "lue_lane-$revision"
 design = "designs/lue_lane.json"
 

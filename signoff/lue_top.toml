@@ -1,5 +1,5 @@
 # Top: sign-off configuration of the implementation.
-include = ["signoff/lue_top.limits.toml", "signoff/lue_top_bumps_$revision.toml"]
+include = ["signoff/lue_top.limits.toml", "signoff/lue_top_bumps_$revision.toml", "signoff/lue_top_outline_$revision.toml"]
 name = "lue_top-$revision"
 design = "designs/lue_top.json"
 patience = 3
