@@ -12,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "clock_tree_report.tcl")
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 LEVELS = ("lue_lane", "lue_top")
 
@@ -44,8 +44,6 @@ def parse_arguments():
     parser.add_argument("--lane-lib", help="lane's Liberty view with {corner} in its name, for the top")
     parser.add_argument("--slow-spef", help="parasitics of the slow corner, read in place of extraction")
     parser.add_argument("--slew-limit", type=float, default=60.0, help="clock slew limit in ps (default 60)")
-    parser.add_argument("--limit-corners", nargs="+", default=["slow"], choices=CORNERS,
-                        help="corners at which the slew limit binds (default slow)")
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"))
     parser.add_argument("--out", help="build folder (default build/clock/LEVEL-REVISION)")
     parser.add_argument("--lib-dir", default=os.path.join(platform, "lib", "NLDM"))
@@ -109,7 +107,6 @@ def run_session(arguments, paths, corner, mode, spef):
         "CLOCK_DB": paths["db"], "CLOCK_SDC": " ".join(paths["sdc"][mode]),
         "CLOCK_OUT": os.path.join(out, name), "LIB_DIR": arguments.lib_dir,
         "RCX_RULES": arguments.rcx_rules, "CLOCK_SLEW_LIMIT": str(arguments.slew_limit),
-        "CLOCK_LIMIT_CORNERS": " ".join(arguments.limit_corners),
     }
     if spef:
         environment["CLOCK_SPEF"] = spef
@@ -138,6 +135,7 @@ def run_session(arguments, paths, corner, mode, spef):
     stated = [line for line in text.splitlines() if line.startswith("clock: FAIL")]
     rows = read_rows(os.path.join(out, f"{name}.tsv"))
     if stated:
+        check_messages(text, name)
         return rows, f"{name}: {stated[0][len('clock: FAIL '):]}"
     if process.returncode != 0:
         tail = " | ".join(text.strip().splitlines()[-3:])
@@ -187,6 +185,24 @@ def format_table(header, rows):
     return "\n".join(lines)
 
 
+def worst_slews(arguments, rows, failures):
+    table = []
+    for corner in arguments.corners:
+        for mode in arguments.modes:
+            measured = [row for row in rows if row[3] == "clock" and row[0] == mode and row[1] == corner]
+            if not measured:
+                table.append([corner, mode, "-", f"{arguments.slew_limit:g}", "not measured", "-", "-"])
+                continue
+            worst = max(measured, key=lambda row: float(row[22]))
+            stated = [failure for failure in failures if failure.startswith(f"{corner}_{mode}: ")]
+            if any("over the slew limit" in failure for failure in stated):
+                verdict = "over"
+            else:
+                verdict = "failed" if stated else "met"
+            table.append([corner, mode, worst[22], f"{arguments.slew_limit:g}", verdict, worst[2], worst[23]])
+    return table
+
+
 def summarize(arguments, rows, failures):
     top = arguments.level == "lue_top"
     clocks, lanes = [], []
@@ -214,7 +230,16 @@ def summarize(arguments, rows, failures):
                         "register by the lane's view\n\n"
                         + format_table(["mode", "corner", "clock", "lane", "pin arrival", "pin slew",
                                         "first register", "last register"], lanes))
-    limit = f"Slew limit {arguments.slew_limit:g} ps at the {' and '.join(arguments.limit_corners)} corner."
+    sections.append(f"Worst clock slew of each corner and mode (ps), limit {arguments.slew_limit:g} ps\n\n"
+                    + format_table(["corner", "mode", "worst slew", "limit", "verdict", "clock", "at pin"],
+                                   worst_slews(arguments, rows, failures)))
+
+    limit = (f"Slew limit {arguments.slew_limit:g} ps at the {', '.join(arguments.corners)} corners "
+             f"in modes {', '.join(arguments.modes)}.")
+    skipped = [f"the {name} corner" for name in CORNERS if name not in arguments.corners]
+    skipped += [f"the {name} mode" for name in MODES if name not in arguments.modes]
+    if skipped:
+        limit += f" Not measured: {', '.join(skipped)}."
     if failures:
         limit += " FAILED:" + "".join(f"\n  {failure}" for failure in failures)
     else:

@@ -29,16 +29,15 @@ proc optional {name default} {
 set level [need CLOCK_LEVEL]
 set mode [need CLOCK_MODE]
 set corner [need CLOCK_CORNER]
-if {![dict exists {slow SS fast FF} $corner]} {
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $corner]} {
     fail "unknown corner $corner"
 }
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get $corner_tags $corner]
 set out [need CLOCK_OUT]
 file mkdir [file dirname $out]
 
-# The slew limit binds at the corners listed, and the others are reported only.
 set slew_limit [optional CLOCK_SLEW_LIMIT 60]
-set limit_corners [optional CLOCK_LIMIT_CORNERS slow]
 if {![string is double -strict $slew_limit] || $slew_limit <= 0} {
     fail "slew limit '$slew_limit' is not a positive number"
 }
@@ -358,7 +357,7 @@ set report [open $out.rpt w]
 proc note {line} {
     puts $::report $line
 }
-note "$level, mode $mode, corner $corner, slew limit $slew_limit ps at $limit_corners"
+note "$level, mode $mode, corner $corner, slew limit $slew_limit ps"
 
 set over_limit {}
 set clocks [all_clocks]
@@ -512,7 +511,7 @@ foreach clock $clocks {
             set worst_slew $slew
             set worst_pin $name
         }
-        if {$corner in $limit_corners && $slew > $slew_limit} {
+        if {$slew > $slew_limit} {
             lappend over_limit [list $slew $name $clock_name]
         }
     }
@@ -585,6 +584,6 @@ close $report
 close $results
 
 if {[llength $over_limit]} {
-    fail "[llength $over_limit] clock pins over the slew limit of $slew_limit ps at the $corner corner"
+    fail "[llength $over_limit] clock pins over the slew limit of $slew_limit ps at the $corner corner in mode $mode"
 }
 puts "clock: done"
