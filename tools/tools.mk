@@ -26,6 +26,10 @@ SYNTH = SYNTH_TOP='$(SYNTH_TOP)' \
 # place and route runs OpenROAD scripts
 PNR = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 
+# laypnr's note that a netlist was linked from Liberty alone, which a
+# timing-only session expects
+PNR_LIBERTY_LINK_MESSAGES = LPN-0068
+
 # four-state simulation of a unit bench: $(call SIM_RUN,TOP,FILES), seeded by SEED
 SEED ?= 1
 SIM_EXE ?= poppy
