@@ -1,8 +1,14 @@
-# Timing of a saved stage in the functional mode at the slow corner
+# Timing of a saved stage in the mode of TIMING_SDC, at the slow corner
+# unless TIMING_CORNER names another
 
+set corner slow
+if { [info exists ::env(TIMING_CORNER)] } {
+    set corner $::env(TIMING_CORNER)
+}
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+        read_liberty [lindex [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
     }
 }
 foreach library $::env(EXTRA_LIBS) {
