@@ -94,4 +94,51 @@ $(FINAL_DIR)/lue_top_%.lib: $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/views.sdc
 		|| { tail $(BUILD)/views_$*.log; exit 1; }
 endif
 
+# Stand-alone SDC of each mode and corner for the hand-off, written by the
+# timer from the final database after the port budgets have picked their
+# reference registers. The pick differs between corners, so each corner has
+# its own file. The targets always run, and never name the database as a
+# prerequisite, so that they cannot start a rebuild of the layout.
+#
+#   make handoff_sdc LEVEL=lue_lane REVISION=b
+#   make handoff_sdc handoff_sdc_check ECO=1 LEVEL=lue_top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_DB = $(if $(filter 1,$(ECO)),$(ECO_RESULTS),$(ROUTE_RESULTS))/6_final.odb
+HANDOFF_SDC_DIR ?= $(FINAL_DIR)
+HANDOFF_WORK = $(ROOT)/build/handoff_sdc/$(LEVEL)-$(REVISION)
+HANDOFF_LANE_LIB_lue_top = $(LANE_VIEWS)/lue_lane_$(1).lib
+mode_constraints = $(addprefix $(ROOT)/,$(shell python3 -c 'import tomllib; \
+	print(" ".join(next(m["sdc"] for m in tomllib.load(open("$(ROOT)/signoff/$(LEVEL).toml", "rb"))["mode"] if m["name"] == "$(1)")))'))
+
+.PHONY: handoff_sdc handoff_sdc_check
+
+handoff_sdc:
+	$(if $(filter lue_top,$(LEVEL)),$(if $(filter 1,$(ECO)),,$(error the top's final layout is the ECO's: make handoff_sdc ECO=1 LEVEL=lue_top)))
+	@test -f $(HANDOFF_DB) || { echo "no final database $(HANDOFF_DB)"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK) $(FINAL_DIR)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		echo "$(LEVEL)_$(mode)_$(corner).sdc" && \
+		DESIGN_DB=$(HANDOFF_DB) HANDOFF_CORNER=$(corner) HANDOFF_MODE_SDC='$(call mode_constraints,$(mode))' \
+		HANDOFF_EXTRA_LIBS='$(call HANDOFF_LANE_LIB_$(LEVEL),$(corner))' \
+		HANDOFF_SPEF=$(FINAL_DIR)/$(LEVEL)_$(corner).spef HANDOFF_SDC=$(HANDOFF_WORK)/$(LEVEL)_$(mode)_$(corner).sdc \
+		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/write_handoff_sdc.tcl > $(HANDOFF_WORK)/write_$(mode)_$(corner).log 2>&1 \
+		|| { tail $(HANDOFF_WORK)/write_$(mode)_$(corner).log; exit 1; };))
+	python3 scripts/handoff_sdc_lint.py $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(HANDOFF_WORK)/$(LEVEL)_$(mode)_$(corner).sdc))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		cmp -s $(HANDOFF_WORK)/$(LEVEL)_$(mode)_$(corner).sdc $(FINAL_DIR)/$(LEVEL)_$(mode)_$(corner).sdc || \
+		{ echo "cp $(LEVEL)_$(mode)_$(corner).sdc $(FINAL_DIR)/"; \
+		cp $(HANDOFF_WORK)/$(LEVEL)_$(mode)_$(corner).sdc $(FINAL_DIR)/; } &&)) true
+
+# The hand-off netlist timed from its SDC and SPEF alone, against the flow's
+# report on the final database with the source constraints
+handoff_sdc_check:
+	$(if $(filter lue_top,$(LEVEL)),$(if $(filter 1,$(ECO)),,$(error the top's final layout is the ECO's: make handoff_sdc_check ECO=1 LEVEL=lue_top)))
+	python3 scripts/handoff_sdc_check.py --level $(LEVEL) --revision $(REVISION) --pnr '$(PNR)' \
+		--db $(HANDOFF_DB) --spef $(dir $(HANDOFF_DB))6_final.spef --final-dir $(FINAL_DIR) \
+		--sdc-dir $(HANDOFF_SDC_DIR) --lane-views $(LANE_VIEWS) --lib-dir $(LIB_DIR) \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --allow $(PNR_LIBERTY_LINK_MESSAGES) \
+		--out $(HANDOFF_WORK)/check
+
 .DEFAULT_GOAL := $(eco_default_goal)
