@@ -10,10 +10,10 @@ Views
 -----
 
 Each revision is delivered as a routed database (DEF), GDS, an abstract LEF,
-one Liberty view for each corner, the final netlist, SPEF for each corner, the
-SDC of each mode and the pin order. ``make handoff`` collects them under
-``build/handoff/``, as far as each level has been built, and adds the
-comparison of revision B's pins with revision A's.
+one Liberty view for each corner, the final netlist, SPEF for each corner, an
+SDC for each mode at each corner and the pin order. ``make handoff`` collects
+them under ``build/handoff/`` and adds the comparison of revision B's pins
+with revision A's. It fails if any of these views is missing or empty.
 
 The top's views are written from the layout after its timing ECO, one session
 for each corner, and each reads the lanes' views of the same corner. The
@@ -30,9 +30,27 @@ typical    +138.6, +16.6        +139.7, +15.4
 fast       +195.7, +10.1        +204.2, +9.8
 =========  ===================  ===================
 
-These figures come from the views of runs top-a-41 and top-b-08. The SDC
-files source the sign-off command's SDC procedures, which the chip's own
-timing setup must provide or replace.
+These figures come from the views of runs top-a-41 and top-b-08.
+
+Constraints
+-----------
+
+The SDC files are plain SDC and need no procedure or file of ours. Each is
+written by the timer from the final layout, one file for each mode and corner
+(for example ``lue_top_func_slow.sdc`` and ``lue_top_shift_fast.sdc``). The
+port budgets count from the clock arrival at one register of the block, the
+one whose clock arrives nearest the mean of all registers at that corner, and
+each input and output delay names it with ``-reference_pin``. That register
+differs between corners, so the chip must time each corner with the file of
+that corner. In revision A's top at the slow corner it is
+``u_total_inverter.norm0[1][22]$_DFFE_PP_/CLK`` for ``clk``, and the budget of
+``in_data`` (405 ps) is counted from its clock arrival, not from the edge at
+the clock pin.
+
+The files also set a BUFx4 driver and a 10 fF load on every port, which
+model the neighbours for the block alone. The chip's own environment
+replaces them. The functional files hold ``scan_en`` and ``test_mode`` at 0,
+and the shift files hold both at 1.
 
 Clocks
 ------
