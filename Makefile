@@ -375,18 +375,19 @@ signoff:
 	$(REVISION_CHECKS_$(REVISION)) \
 	exit $$status
 
-# The hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF, the
-# SDC of each mode and the pin order, as far as the level has been built, and
-# for revision B the comparison of its top pins with revision A's.
+# The hand-off views of each level: DEF, GDS, LEF, netlist, Liberty and SPEF
+# of each corner, the SDC of each mode and corner as the timer writes it, and
+# the pin order, and for revision B the comparison of its top pins with
+# revision A's. A view that is missing or empty, or an SDC that does not
+# stand alone, fails the target.
 HANDOFF = $(ROOT)/build/handoff/$(REVISION)
 
 handoff:
 	$(MAKE) --no-print-directory pin_order LEVEL=lue_lane REVISION=$(REVISION)
 	$(MAKE) --no-print-directory pin_order LEVEL=lue_top REVISION=$(REVISION)
-	@for level in lue_lane lue_top; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
-		ls build/$$level-$(REVISION)/final/ >/dev/null 2>&1 || { echo "$$level: no final views"; exit 1; }; \
-		cp build/$$level-$(REVISION)/final/* $(HANDOFF)/$$level/; \
-	done
+	$(MAKE) --no-print-directory handoff_sdc LEVEL=lue_lane REVISION=$(REVISION)
+	$(MAKE) --no-print-directory handoff_sdc ECO=1 LEVEL=lue_top REVISION=$(REVISION)
+	$(foreach level,lue_lane lue_top,python3 scripts/handoff_views.py --level $(level) \
+		--final build/$(level)-$(REVISION)/final --out $(HANDOFF)/$(level) \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) &&) true
 	$(if $(filter b,$(REVISION)),$(MAKE) --no-print-directory pin_compare PIN_DIR=$(HANDOFF))
