@@ -360,6 +360,23 @@ shared mux, which sits at the west end beside the ingress, to the column
 registers is therefore a two-cycle path. An assertion in the top checks the
 condition on every message that the sequencer sends.
 
+At sign-off's slow corner the top's twenty worst setup endpoints are not the
+down bus's. They are single-cycle logic of 21 to 32 cells (the sum chain's
+column adds in revision A and the final rounds' accumulation in B) and a few
+input paths. On the worst path the launching register's clock trails the
+capturing one's by 49 ps in A and 60 ps in B. The delay of these paths sits
+in the cells. On A's worst path (784.7 ps from the launching clock pin) the
+cell arcs take 769.4 ps and the wire arcs 15.3 ps, and over the twenty paths
+the wire arcs are 1.8% of the delay in A and 4.2% in B. A faster corner of
+the cells would therefore shorten almost the whole path. SLVT cells
+throughout would change little, because every register path among them is
+already SLVT in all but at most five of its cells. A faster wire corner would
+shorten the wire arcs and the part of each cell delay spent on wire, which
+is 35% of the load on A's worst path and 52% on B's. The down bus's paths to
+the column registers run 320 to 480 um through 9 to 15 buffers, with 12 to
+26% of their delay in wire arcs and about 80% of their load in wire, so the
+wire corner matters most there. They have 44 ps (A) and 49 ps (B) to spare.
+
 Routing and power
 -----------------
 
