@@ -83,7 +83,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing clock_tree pin_order pin_compare top_drop top_drop_spread bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing setup_paths clock_tree pin_order pin_compare top_drop top_drop_spread bumps image check grid clean FORCE
 
 all: lane top
 
@@ -205,6 +205,13 @@ FINAL_RESULTS = $(BUILD)/results/asap7/$(LEVEL)/$(if $(filter 1,$(ECO)),eco,rout
 flat_timing: $(ROOT)/build/lue_top-$(REVISION)/final/lue_top.v
 	python3 scripts/flat_timing.py --revision $(REVISION) --pnr '$(PNR)' \
 		--top-db $(ROOT)/build/lue_top-$(REVISION)/results/asap7/lue_top/$(TOP_VARIANT)/6_final.odb
+
+# The top's worst setup paths at SS on sign-off's parasitics, with the cell
+# and wire share of each
+setup_paths:
+	python3 scripts/setup_paths.py --revision $(REVISION) --pnr '$(PNR)' \
+		--db $(ROOT)/build/lue_top-$(REVISION)/results/asap7/lue_top/$(TOP_VARIANT)/6_final.odb \
+		$(if $(PATHS_OUT),--out $(PATHS_OUT))
 
 # Insertion delay, skew and clock slew of the routed layout
 clock_tree: $(FINAL_RESULTS)/6_final.odb
