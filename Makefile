@@ -299,6 +299,7 @@ $(BUILD)/$(LEVEL)_placed.png: $(BUILD)/$(LEVEL)_placed.def
 # doc/pins.
 SIGNOFF ?= signoff
 SOURCE_CHECKS = lock,design,bench,coverage,mutants
+SOURCE_JOBS ?= $(THREADS)
 
 # The gate-level checks read the routed netlists and layouts, the top's after
 # its timing ECO. The top runs through the ECO stage, the lane needs none.
@@ -308,9 +309,37 @@ TOP_VARIANT = eco
 FINAL_VT = VT_LANE=$(ROOT)/build/lue_lane-$(REVISION)/final/lue_lane.def \
 	VT_TOP=$(ROOT)/build/lue_top-$(REVISION)/final/lue_top.def
 
-.PHONY: test test-units test-sources test-flow
+# make test runs three parts side by side, each into its own log in
+# build/test, prints the logs once all have ended, and fails if any part
+# failed. The shares fit 15 cores at THREADS=4: the flow runs two steps at a
+# time at THREADS each, the top's source checks take THREADS jobs, and the
+# unit benches and then the lane's source checks take SIDE_THREADS.
+SIDE_THREADS ?= 3
+TEST_LOGS = $(ROOT)/build/test
+TEST_PARTS = flow sources-top units-sources-lane
+TEST_flow = test-flow
+TEST_sources-top = test-sources-top
+TEST_units-sources-lane = test-units test-sources-lane VERILATOR_JOBS=$(SIDE_THREADS) SOURCE_JOBS=$(SIDE_THREADS)
 
-test: test-units test-sources test-flow
+# $(call test_part,PART) ends the part's log with its exit status and time
+test_part = { start=$$(date +%s); $(MAKE) --no-print-directory $(TEST_$(1)); status=$$?; \
+	echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"; } > $(TEST_LOGS)/$(1).log 2>&1
+
+.PHONY: test test-units test-sources test-sources-lane test-sources-top test-flow
+
+test:
+	@mkdir -p $(TEST_LOGS)
+	@rm -f $(foreach part,$(TEST_PARTS),$(TEST_LOGS)/$(part).log)
+	@$(foreach part,$(TEST_PARTS),$(call test_part,$(part)) &) wait
+	@failed=; \
+	for part in $(TEST_PARTS); do \
+		echo "==== $$part ($(TEST_LOGS)/$$part.log)"; cat $(TEST_LOGS)/$$part.log; \
+	done; \
+	for part in $(TEST_PARTS); do \
+		last=$$(tail -n 1 $(TEST_LOGS)/$$part.log); echo "$$last"; \
+		echo "$$last" | grep -qx "$$part: exit 0 after [0-9]* s" || failed="$$failed $$part"; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 test-units:
 	$(MAKE) -C tests/unit all
@@ -322,34 +351,75 @@ test-units:
 	$(MAKE) -f tests/assert_fail/Makefile
 	$(MAKE) -f tests/gate/Makefile fault-pins
 
-test-sources:
-	$(SIGNOFF) run signoff/lue_lane.toml --only $(SOURCE_CHECKS) -j $(THREADS)
-	$(SIGNOFF) run signoff/lue_top.toml --only $(SOURCE_CHECKS) -j $(THREADS)
+test-sources: test-sources-lane test-sources-top
+
+test-sources-lane test-sources-top: test-sources-%:
+	$(SIGNOFF) run signoff/lue_$*.toml --only $(SOURCE_CHECKS) -j $(SOURCE_JOBS)
+
+# The flow as steps with their real dependencies, run two at a time: the chain
+# of layout steps, and beside it a check that reads a finished stage. The
+# chain's last step leads FLOW_STEPS, so make starts the chain's next step
+# before any check. Each step's own make runs with -j1, because the flow
+# scripts' stage targets (do-floorplan and the like) must run one by one.
+FLOW_JOBS = 2
+FLOW_MAKE = $(MAKE) -j1
+FLOW_STEPS = flow-top-clock flow-top-gate flow-vt flow-top-early flow-lane-gate flow-lane-clock flow-lane-early
+
+.PHONY: $(FLOW_STEPS) flow-lane-place flow-lane-route flow-top-place flow-top-route flow-top-views
 
 test-flow:
-	$(MAKE) place cts views check timing LEVEL=lue_lane REVISION=a
+	$(MAKE) -j$(FLOW_JOBS) --output-sync=recurse $(FLOW_STEPS)
+
+# lane
+flow-lane-place:
+	$(FLOW_MAKE) place cts views check timing LEVEL=lue_lane REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
-	$(MAKE) route final final_views timing_final LEVEL=lue_lane REVISION=a
+
+flow-lane-route: flow-lane-place
+	$(FLOW_MAKE) route final final_views timing_final LEVEL=lue_lane REVISION=a
 	python3 scripts/drc_gate.py --name lue_lane-a \
 		--report build/lue_lane-a/reports/asap7/lue_lane/routed/5_route_drc.rpt
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_final.txt --name lue_lane-a-routed
+
+flow-lane-early: flow-lane-place
 	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
-	$(MAKE) place check timing LEVEL=lue_top REVISION=a
+
+flow-lane-clock: flow-lane-route
+	$(FLOW_MAKE) clock_tree LEVEL=lue_lane REVISION=a
+
+flow-lane-gate: flow-lane-route
+	$(FLOW_MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
+
+# top, whose synthesis reads the routed lane's slow view
+flow-top-place: flow-lane-route
+	$(FLOW_MAKE) place check timing LEVEL=lue_top REVISION=a
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_place.txt --name lue_top-a
+
+flow-top-early: flow-top-place
 	$(SIGNOFF) run signoff/lue_top.toml --early build/lue_top-a/lue_top_placed.def -j $(THREADS)
-	$(MAKE) cts route eco LEVEL=lue_top REVISION=a
-	$(MAKE) final timing_final ECO=1 LEVEL=lue_top REVISION=a
+
+flow-top-route: flow-top-place
+	$(FLOW_MAKE) cts route eco LEVEL=lue_top REVISION=a
+	$(FLOW_MAKE) final timing_final ECO=1 LEVEL=lue_top REVISION=a
 	python3 scripts/drc_gate.py --name lue_top-a \
 		--report build/lue_top-a/reports/asap7/lue_top/eco/5_route_drc.rpt
 	python3 scripts/slack_gate.py --report build/lue_top-a/timing_final.txt --name lue_top-a-routed
-	$(MAKE) final_views pin_order LEVEL=lue_top REVISION=a
+
+flow-top-views: flow-top-route
+	$(FLOW_MAKE) final_views pin_order LEVEL=lue_top REVISION=a
 	tail -n +2 build/lue_top-a/final/lue_top.pins > build/lue_top-a/pins_built.txt
 	tail -n +2 doc/pins/lue_top_a.txt | diff - build/lue_top-a/pins_built.txt
-	$(MAKE) clock_tree LEVEL=lue_lane REVISION=a
-	$(MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=a
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
-	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a $(FINAL_GATE_TOP)
-	$(MAKE) -f tests/gate/Makefile vt REVISION=a $(FINAL_VT)
+
+# after the views, so that one make at a time works in the top's build folder
+flow-top-clock: flow-top-views
+	$(FLOW_MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=a
+
+# The top's checks simulate the lane's netlist that flow-lane-gate writes.
+flow-top-gate: flow-top-route flow-lane-gate
+	$(FLOW_MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=a $(FINAL_GATE_TOP)
+
+flow-vt: flow-lane-route flow-top-route
+	$(FLOW_MAKE) -f tests/gate/Makefile vt REVISION=a $(FINAL_VT)
 
 # Every level from its sources to GDS, then the sign-off command and the
 # project's own gate-level checks. A failing level does not stop the next
