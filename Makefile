@@ -363,9 +363,9 @@ test-sources-lane test-sources-top: test-sources-%:
 # scripts' stage targets (do-floorplan and the like) must run one by one.
 FLOW_JOBS = 2
 FLOW_MAKE = $(MAKE) -j1
-FLOW_STEPS = flow-top-clock flow-top-gate flow-vt flow-top-early flow-lane-gate flow-lane-clock flow-lane-early
+FLOW_STEPS = flow-top-handoff flow-top-gate flow-vt flow-top-early flow-lane-gate flow-lane-handoff flow-lane-early
 
-.PHONY: $(FLOW_STEPS) flow-lane-place flow-lane-route flow-top-place flow-top-route flow-top-views
+.PHONY: $(FLOW_STEPS) flow-lane-place flow-lane-route flow-lane-clock flow-top-place flow-top-route flow-top-views flow-top-clock
 
 test-flow:
 	$(MAKE) -j$(FLOW_JOBS) --output-sync=recurse $(FLOW_STEPS)
@@ -386,6 +386,9 @@ flow-lane-early: flow-lane-place
 
 flow-lane-clock: flow-lane-route
 	$(FLOW_MAKE) clock_tree LEVEL=lue_lane REVISION=a
+
+flow-lane-handoff: flow-lane-clock
+	$(FLOW_MAKE) handoff_sdc handoff_sdc_check LEVEL=lue_lane REVISION=a
 
 flow-lane-gate: flow-lane-route
 	$(FLOW_MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=a $(FINAL_GATE)
@@ -413,6 +416,9 @@ flow-top-views: flow-top-route
 # after the views, so that one make at a time works in the top's build folder
 flow-top-clock: flow-top-views
 	$(FLOW_MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=a
+
+flow-top-handoff: flow-top-clock
+	$(FLOW_MAKE) handoff_sdc handoff_sdc_check ECO=1 LEVEL=lue_top REVISION=a
 
 # The top's checks simulate the lane's netlist that flow-lane-gate writes.
 flow-top-gate: flow-top-route flow-lane-gate
@@ -446,6 +452,8 @@ signoff:
 	$(MAKE) clock_tree LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
 	$(MAKE) clock_tree ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(MAKE) flat_timing REVISION=$(REVISION) || status=1; \
+	$(MAKE) handoff_sdc handoff_sdc_check LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
+	$(MAKE) handoff_sdc handoff_sdc_check ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_lane REVISION=$(REVISION) $(FINAL_GATE) || status=1; \
 	$(MAKE) -f tests/gate/Makefile equiv-layout scan xcheck LEVEL=lue_top REVISION=$(REVISION) $(FINAL_GATE_TOP) || status=1; \
 	$(MAKE) -f tests/gate/Makefile vt REVISION=$(REVISION) $(FINAL_VT) || status=1; \
