@@ -176,11 +176,197 @@ def write_address_product(text, where, fold_write_back=True):
     return text[:-len("endmodule\n")] + product
 
 
+# The mutant's query flags beside the original's, in every lane, with what
+# keeps them equal: every batch that a lane holds past its forward pass carries
+# the lane's query flag. The proof assumes that ALPHA reaches a lane only while
+# it holds no batch, and takes the alpha register's clock gate as an enable,
+# scan_en being low. meta_query is read only where the flags are compared.
+META_QUERY_PRODUCT = """
+    logic [META_DEPTH-1:0] mutant_meta_query;
+    logic                  holding;
+    logic                  entering_query;
+
+    assign holding = wait_valid || backward_active || (|meta_valid);
+    assign entering_query = backward_continue ? backward_query : wait_query;
+
+    always_ff @(posedge clk) begin
+        if (!(frame_cycle == BACKWARD_LAST)) begin
+            mutant_meta_query <= {mutant_meta_query[META_DEPTH-2:0], entering_query};
+        end
+    end
+
+    (* keep *) logic mutant_query_agree;
+    (* keep *) logic mutant_query_armed;
+    (* keep *) logic alpha_when_empty;
+
+    assign mutant_query_agree =
+        (!(meta_valid[UP_META] && (frame_cycle == INVERSE_UP)) || (mutant_meta_query[UP_META] == meta_query[UP_META]))
+        && (!(meta_valid[META_DEPTH-1] && (frame_cycle == INVERSE_OUT))
+            || (mutant_meta_query[META_DEPTH-1] == meta_query[META_DEPTH-1]))
+        && (!forward_active || (forward_query == lane_query))
+        && (!holding || (wait_query == lane_query))
+        && (!backward_active || (backward_query == lane_query))
+        && (!meta_valid[0] || ((meta_query[0] == lane_query) && (mutant_meta_query[0] == lane_query)))
+        && (!meta_valid[1] || ((meta_query[1] == lane_query) && (mutant_meta_query[1] == lane_query)));
+    assign mutant_query_armed = checks_armed && !rst;
+    assign alpha_when_empty = !alpha_valid || !(forward_active || holding);
+
+endmodule
+"""
+
+LANE_QUERY_OLD = """    always_ff @(posedge lane_alpha_clk) begin
+        lane_alpha <= data[127:0];
+        lane_query <= alpha_query;
+    end
+"""
+LANE_QUERY_NEW = """    always_ff @(posedge lane_alpha_clk) begin
+        lane_alpha <= data[127:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (alpha_valid || rst) begin
+            lane_query <= alpha_query;
+        end
+    end
+"""
+
+
+def meta_query_product(root):
+    path = root / "rtl/lane/lue_batch_inverter.sv"
+    text = path.read_text()
+    if not text.endswith("\nendmodule\n"):
+        raise MutantError("%s: does not end with its endmodule" % path.name)
+    for line in text.splitlines():
+        if re.search(r"\bmeta_query\b", line) and not re.match(
+                r"\s*(logic \[META_DEPTH-1:0\]\s+meta_query;|meta_query <= |assign emit_query = meta_query\[META_DEPTH-1\];"
+                r"|assign inverse_info = \{meta_counted\[UP_META\] && meta_query\[UP_META\], meta_query\[UP_META\],)",
+                line):
+            raise MutantError("%s: meta_query is read in '%s'" % (path.name, line.strip()))
+    text = replace_once(text, LANE_QUERY_OLD, LANE_QUERY_NEW, path.name)
+    path.write_text(text[:-len("endmodule\n")] + META_QUERY_PRODUCT.lstrip("\n"))
+
+
+# For the bench: a second round-sum unit that takes only the mutant's clear,
+# beside the design's, and an error in any cycle in which their outputs differ.
+SUMCHECK_CLEAR_OBSERVE = """
+    logic         mutant_clear_q;
+    logic         mutant_low_valid;
+    logic         mutant_valid;
+    ext_t         mutant_g0;
+    ext_t         mutant_g1;
+    ext_t         mutant_g2;
+    logic         mutant_finals_ready;
+    ext_t         mutant_finals_m [8];
+    ext_t         mutant_finals_t [8];
+    logic         mutant_query_valid;
+    ext_t         mutant_query_sum;
+    logic         mutant_total_valid;
+    logic [2:0]   mutant_total_lane;
+    ext_t         mutant_total;
+
+    always_ff @(posedge clk) begin
+        mutant_clear_q <= rst ? 1'b0 : top_load;
+    end
+
+    lue_round_sum u_round_sum_mutant (
+        .clk          (clk),
+        .rst          (rst),
+        .lane_valid   (lane_valid),
+        .lane_op      (lane_op),
+        .lane_data    (lane_data),
+        .clear        (mutant_clear_q),
+        .sum_low_valid(mutant_low_valid),
+        .sum_valid    (mutant_valid),
+        .sum_g0       (mutant_g0),
+        .sum_g1       (mutant_g1),
+        .sum_g2       (mutant_g2),
+        .final_ready  (mutant_finals_ready),
+        .final_m      (mutant_finals_m),
+        .final_t      (mutant_finals_t),
+        .query_clear  (query_clear_q),
+        .query_start  (query_start),
+        .query_valid  (mutant_query_valid),
+        .query_sum    (mutant_query_sum),
+        .total_valid  (mutant_total_valid),
+        .total_lane   (mutant_total_lane),
+        .total        (mutant_total)
+    );
+
+    always_ff @(posedge clk) begin
+        if (checks_armed && !rst) begin
+            if ({mutant_low_valid, mutant_valid, mutant_finals_ready, mutant_query_valid, mutant_total_valid}
+                != {parts_low_valid, parts_valid, finals_ready, query_valid, inverter_valid}
+                || {mutant_g0, mutant_g1, mutant_g2, mutant_query_sum, mutant_total, mutant_total_lane}
+                != {parts_g0, parts_g1, parts_g2, query_sum, inverter_total, inverter_lane}) begin
+                $error("mutant round sums differ from the design's");
+            end
+            for (int lane = 0; lane < 8; lane++) begin
+                if (mutant_finals_m[lane] != finals_m[lane] || mutant_finals_t[lane] != finals_t[lane]) begin
+                    $error("mutant FINAL pair of lane %0d differs from the design's", lane);
+                end
+            end
+        end
+    end
+
+endmodule
+"""
+
+
+# The mutant's clear is the sequencer's top_load term alone.
+def sumcheck_clear_observe(root, clear="top_load"):
+    path = root / "rtl/top/lue_sumcheck_ctl.sv"
+    text = path.read_text()
+    replace_once(text, "assign parts_clear = ((state == SC_IDLE) & start) | ((state == SC_FINALS) & finals_ready);",
+                 "", path.name)
+    replace_once(text, "assign top_load = (state == SC_FINALS) & finals_ready;", "", path.name)
+    path = root / "rtl/top/lue_top.sv"
+    text = path.read_text()
+    if not text.endswith("\nendmodule\n"):
+        raise MutantError("%s: does not end with its endmodule" % path.name)
+    replace_once(text, "        .clear        (parts_clear_q),\n", "", path.name)
+    observer = replace_once(SUMCHECK_CLEAR_OBSERVE.lstrip("\n"), "rst ? 1'b0 : top_load", "rst ? 1'b0 : " + clear,
+                            "the observer")
+    path.write_text(text[:-len("endmodule\n")] + observer)
+
+
+# For the bench: the query-flag product of every lane, with an error in any
+# cycle in which it fails
+META_QUERY_OBSERVE = """
+    always_ff @(posedge clk) begin
+        if (mutant_query_armed && !mutant_query_agree) begin
+            $error("mutant query flags part from the design's");
+        end
+        if (mutant_query_armed && !alpha_when_empty) begin
+            $error("ALPHA while the lane holds a batch");
+        end
+    end
+
+endmodule
+"""
+
+
+def meta_query_observe(root, fault=False):
+    meta_query_product(root)
+    path = root / "rtl/lane/lue_batch_inverter.sv"
+    text = path.read_text()
+    if fault:
+        text = replace_once(text, "{mutant_meta_query[META_DEPTH-2:0], entering_query}",
+                            "{mutant_meta_query[META_DEPTH-2:0], !entering_query}", path.name)
+    path.write_text(text[:-len("endmodule\n")] + META_QUERY_OBSERVE.lstrip("\n"))
+
+
 MUTANTS = {
     "sumcheck_clear": sumcheck_clear,
     "write_address": lambda root: lane_copy(root, 5, "lue_sumcheck", write_address),
     "meta_query": lambda root: lane_copy(root, 1, "lue_batch_inverter", meta_query),
     "write_address_product": lambda root: lane_copy(root, 5, "lue_sumcheck", write_address_product),
+    "meta_query_product": meta_query_product,
+    "meta_query_observe": meta_query_observe,
+    "sumcheck_clear_observe": sumcheck_clear_observe,
+    # planted faults for the observers: the query flag inverted as it enters,
+    # and a round-sum unit that is never cleared
+    "meta_query_observe_fault": lambda root: meta_query_observe(root, fault=True),
+    "sumcheck_clear_observe_fault": lambda root: sumcheck_clear_observe(root, clear="1'b0"),
     # a planted fault for the proof: the mutant's register misses the fold write-back
     "write_address_product_fault": lambda root: lane_copy(
         root, 5, "lue_sumcheck", lambda text, where: write_address_product(text, where, fold_write_back=False)),

@@ -28,7 +28,7 @@ proc
 flatten
 opt_clean
 add -assert {flag} -if {armed}
-select -list t:*dff* w:clk %co1:+[CLK] %d
+{assume}select -list t:*dff* w:clk %co1:+[CLK] %d
 cutpoint t:*dff* w:clk %co1:+[CLK] %d
 prep -top {top}
 
@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--design", default=str(ROOT / "designs/lue_top.json"))
     parser.add_argument("--flag", required=True, help="wire that must stay high, as named after flattening")
     parser.add_argument("--armed", required=True, help="wire that arms the flag")
+    parser.add_argument("--assume", help="wire that the proof takes as high where the flag is armed")
     parser.add_argument("--depth", type=int, default=2)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -68,8 +69,9 @@ def main():
         copies = ["%s %s" % (path.relative_to(copy), path) for path in files]
         copies += ["models/%s %s" % (path.name, path) for path in models]
         names = [line.split()[0] for line in copies]
+        assume = "add -assume %s -if %s\n" % (args.assume, args.armed) if args.assume else ""
         script = SCRIPT.format(depth=args.depth, top=design["top"], files=" ".join(names), flag=args.flag,
-                               armed=args.armed, copies="\n".join(copies))
+                               armed=args.armed, assume=assume, copies="\n".join(copies))
         (out / "lockstep.sby").write_text(script)
 
         try:
@@ -86,6 +88,11 @@ def main():
         added = re.findall(r'Added \$assert cell for wire "(.*?)" enabled by wire "(.*?)"', text)
         if len(added) != 1:
             raise ProofError("expected one lockstep assertion, found %d, see %s" % (len(added), log))
+        assumed = re.findall(r'Added \$assume cell for wire "(.*?)"', text)
+        if len(assumed) != (1 if args.assume else 0):
+            raise ProofError("expected %d assumptions, found %d, see %s" % (1 if args.assume else 0, len(assumed), log))
+        if assumed:
+            print("prove_lockstep: assumed %s" % assumed[0])
         cut = sorted(set(re.findall(r"^Removing cell \S+?\.\$driver\$(\S+), making", text, re.M)))
         print("prove_lockstep: %s asserted where %s is high" % added[0])
         print("prove_lockstep: %d registers off clk cut: %s" % (len(cut), ", ".join(cut)))
