@@ -58,9 +58,10 @@ for (c) alike.
 
 The equivalence checker's run synthesized the mutant's lane with the flow's
 script and proved it against the reference of the lane's RTL from the reset,
-with free registers. It ended with::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 933 s; no-proof no relation between the registers was found
+with free registers. It ended without an answer (exit status 2) at 933 s,
+when its search for a relation between the two designs' registers had used up
+its share of the time without finding one. Its log lines stand among the
+tools' log excerpts.
 
 The first try, by hand before the runner existed, had ended the same way
 after 927 s.
