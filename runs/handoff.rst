@@ -214,7 +214,8 @@ Not checked
 -----------
 
 * CI builds revision A only, so the comparison of B's pins and the proof of
-  B's netlists run in ``make signoff REVISION=b`` and by hand, not in CI.
+  B's netlists run in ``make signoff REVISION=b`` and as their own make targets, not in
+  CI.
 * The top's timing models were compared with the block only through the
   worst slacks above, not path by path.
 * The lane's view sessions time the lane alone from its SDC without

@@ -63,8 +63,8 @@ when its search for a relation between the two designs' registers had used up
 its share of the time without finding one. Its log lines stand among the
 tools' log excerpts.
 
-The first try, by hand before the runner existed, had ended the same way
-after 927 s.
+An earlier run of the same proof, started directly before the runner
+existed, had ended the same way after 927 s.
 
 What stays open
 ---------------
