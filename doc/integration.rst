@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Niteroia-LUE is delivered as one hard macro, ``lue_top``, with its eight lanes
-``lue_lane`` placed and routed inside it. It comes in two revisions with the
-same function and the same pins. Revision A is 704.496 x 440.10 um, and
+``lue_lane`` placed and routed inside it. The prover chip carries four of
+them beside its NTT and hash arrays. The block comes in two revisions with
+the same function and the same pins. Revision A is 704.496 x 440.10 um, and
 revision B gives the southern tenth of A's height to the chip's NTT array and
 is 704.496 x 388.26 um. This page gives what the block expects of the chip
 around it. The ports and the protocol are in the interface document, and how
