@@ -31,7 +31,8 @@ ROUTE_ORFS = $(ORFS) FLOW_VARIANT=$(ROUTE_VARIANT)
 
 route: $(ROUTE_RESULTS)/5_route.odb
 
-$(STAMPS)/route.sha1: FORCE
+# the clock tree stage is built first where it is missing
+$(STAMPS)/route.sha1: $(RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_HOOKS),$(ROUTE_SETTINGS))
 
 $(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha1
