@@ -138,4 +138,15 @@ The records that decided something:
   are now taken after the tree (lane-a-04, lane-b-02);
 * ``top-a.rst``: the top on the derived outline, the paths that miss, its
   global route, hard blockages in the channels, and fences for the side pins'
-  registers, which were tried and taken out (top-a-01 to top-a-05).
+  registers, which were tried and taken out (top-a-01 to top-a-05);
+* ``outline-signoff.rst``: the whole sign-off runs of all four release
+  layouts under the outline goals of the RTL freeze, and the rule deck's
+  draws with the distinct windows they checked;
+* ``clock-slew.rst``: the clock-tree report's slew limit at the slow,
+  typical and fast corners in both modes, with the worst pin of each on
+  lane-a-08, lane-b-08, top-a-41 and top-b-08 (none over 60 ps);
+* ``top-setup-paths.rst``: the twenty worst setup endpoints of top-a-41 and
+  top-b-08 at SS on sign-off's parasitics, with the cell and wire share of
+  each path, and the down bus's worst paths;
+* ``mutant-survivors.rst``: the three surviving mutants of the top's draw,
+  one proved equal at the top's ports, two kept as weaknesses.
