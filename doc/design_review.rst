@@ -190,3 +190,65 @@ Later findings
        are held by the east pins.
      - assertion in the top on every sequencer message, seen to fail on a
        late register (``tests/assert_fail``); top-a-11 meets at global route
+
+Review of the routed block
+--------------------------
+
+A review of the routed and signed block (commit fc5413f) raised six more
+findings. They concern the hand-off and the evidence rather than the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The hand-off SDC files sourced the sign-off command's SDC procedures,
+       which a chip's timing setup does not have.
+     - serious
+     - The timer writes a plain SDC for each mode and corner from the final
+       database, because the port budgets' reference register differs
+       between corners.
+     - ``make handoff_sdc_check`` on all four layouts, within 0.005 ps of
+       the flow's report (``runs/handoff.rst``); in ``make signoff`` and CI
+   * - C2
+     - The clock-slew limit of the clock-tree report bound at the slow corner
+       only.
+     - moderate
+     - The report binds at the slow, typical and fast corners in both modes.
+     - ``runs/clock-slew.rst``: no pin over 60 ps on any layout, and the
+       report seen to fail at 47 and 45 ps
+   * - C3
+     - Three surviving mutants were argued unobservable, without a test or a
+       proof.
+     - moderate
+     - None to the design. The write-address mutant is proved equal at the
+       ports of ``lue_top`` by k-induction. The other two stay listed as
+       weaknesses.
+     - ``runs/mutant-survivors.rst``, ``tests/survivors``; two
+       survivors *open*
+   * - C4
+     - The rule deck had checked two sampled draws of each layout.
+     - moderate
+     - A third draw on each lane. The tops' third draws did not fit the
+       session's cores and were not run.
+     - ``runs/outline-signoff.rst``; the tops' third draws *open*
+   * - C5
+     - CI took 54 minutes against its 30-minute aim.
+     - minor
+     - Units, source checks and the flow run side by side, and the flow's
+       checks beside its chain of layout steps.
+     - CI run of 27 December, 30 minutes beside a whole sign-off run
+   * - C6
+     - The top's setup margin is narrow, and near-identical runs move it by
+       20 to 40 ps.
+     - moderate
+     - None to the RTL. The worst endpoints are on record. They are deep
+       single-cycle logic, not the down bus, with 96 to 98% of the delay in
+       cells.
+     - ``runs/top-setup-paths.rst``; the specification, section Up path
+       along the spine
