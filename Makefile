@@ -463,8 +463,9 @@ signoff:
 # The hand-off views of each level: DEF, GDS, LEF, netlist, Liberty and SPEF
 # of each corner, the SDC of each mode and corner as the timer writes it, and
 # the pin order, and for revision B the comparison of its top pins with
-# revision A's. A view that is missing or empty, or an SDC that does not
-# stand alone, fails the target.
+# revision A's and the proofs of its netlists against revision A's. A view
+# that is missing or empty, an SDC that does not stand alone, or a proof that
+# fails, fails the target.
 HANDOFF = $(ROOT)/build/handoff/$(REVISION)
 
 handoff:
@@ -476,3 +477,6 @@ handoff:
 		--final build/$(level)-$(REVISION)/final --out $(HANDOFF)/$(level) \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) &&) true
 	$(if $(filter b,$(REVISION)),$(MAKE) --no-print-directory pin_compare PIN_DIR=$(HANDOFF))
+	$(if $(filter b,$(REVISION)),$(foreach level,lue_lane lue_top,\
+		$(MAKE) --no-print-directory -f tests/gate/Makefile equiv-revisions LEVEL=$(level) STAGE=6_final \
+		> $(HANDOFF)/$(level)_revisions.log 2>&1 || { tail $(HANDOFF)/$(level)_revisions.log; exit 1; };))
