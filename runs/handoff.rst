@@ -210,6 +210,32 @@ We saw each check fail once, on the same commit's scripts:
   ``set_input_delay: -reference_pin names nothing`` and the check failed.
   With no SDC file in the folder it failed on ``missing or empty``.
 
+The whole hand-off
+------------------
+
+With the SDC files in place, ``make handoff`` ran for both revisions on 27
+December, in the tree that holds lane-a-08, top-a-41, lane-b-08 and
+top-b-08::
+
+    make handoff REVISION=a THREADS=2      (commit 07bd9b5, 87 s)
+    make handoff REVISION=b THREADS=4      (commit c9c42de, 75 s)
+
+Each copied the 17 views of each level into ``build/handoff/<revision>/``
+after writing the pin orders and the twelve SDC files again, and found every
+SDC file plain::
+
+    PASSED: 6 SDC files stand alone
+    PASSED: lue_lane, 17 views in .../build/handoff/b/lue_lane
+    PASSED: lue_top, 17 views in .../build/handoff/b/lue_top
+    PASSED: 893 pins of A, 893 of B, 0 differences
+
+For revision B the target also compared both tops' pins and proved both
+levels' netlists equal to revision A's, with the proofs' logs beside the
+views (``lue_lane_revisions.log``, ``lue_top_revisions.log``). Both proofs
+passed. The pin orders and their comparison came out line for line as those
+in ``doc/pins/``, apart from the header, which names the build folders
+instead of the runs.
+
 Not checked
 -----------
 
