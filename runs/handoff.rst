@@ -236,6 +236,29 @@ passed. The pin orders and their comparison came out line for line as those
 in ``doc/pins/``, apart from the header, which names the build folders
 instead of the runs.
 
+A lane's views from a new checkout
+----------------------------------
+
+To see whether the README alone is enough to build a level's views, we
+cloned the repository afresh (commit 07bd9b5) with an empty ``build/`` and
+an empty home folder and ran the README's line for the lane::
+
+    make route final final_views LEVEL=lue_lane THREADS=4
+
+It failed at once, because the route stage copied the clock tree's database
+without building it::
+
+    cp: cannot stat '.../build/lue_lane-a/results/asap7/lue_lane/base/4_cts.odb': No such file or directory
+
+Commit e850579 makes the clock tree's database a prerequisite of the route
+stage, so the same line now builds the lane from synthesis. With that change
+in the same clone, the line ran from 09:16 to 09:22 on 27 December (368 s),
+and
+``make handoff_sdc LEVEL=lue_lane`` then wrote the six SDC files in 20 s. The
+final DEF and netlist are byte for byte those of lane-a-08. The README now
+also says that the top's targets need the lane's final views first. We did
+not repeat this for the top, whose flow CI runs from an empty clone.
+
 Not checked
 -----------
 
