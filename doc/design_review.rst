@@ -234,15 +234,16 @@ findings. They concern the hand-off and the evidence rather than the plan.
    * - C4
      - The rule deck had checked two sampled draws of each layout.
      - moderate
-     - A third draw on each lane. The tops' third draws did not fit the
-       session's cores and were not run.
+     - A third draw on each lane, and a count of the distinct windows of
+       every draw. The tops' third draws, about 18 core-hours each, were not
+       run.
      - ``runs/outline-signoff.rst``; the tops' third draws *open*
    * - C5
      - CI took 54 minutes against its 30-minute aim.
      - minor
      - Units, source checks and the flow run side by side, and the flow's
        checks beside its chain of layout steps.
-     - CI run of 27 December, 30 minutes beside a whole sign-off run
+     - CI on commit c9c42de, 27 minutes beside a whole sign-off run
    * - C6
      - The top's setup margin is narrow, and near-identical runs move it by
        20 to 40 ps.
