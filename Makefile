@@ -350,6 +350,7 @@ test-units:
 	python3 -m pytest -q -c tests/model/pytest.ini tests/model
 	$(MAKE) -f tests/assert_fail/Makefile
 	$(MAKE) -f tests/gate/Makefile fault-pins
+	$(MAKE) -f tests/survivors/Makefile all THREADS=$(SIDE_THREADS)
 
 test-sources: test-sources-lane test-sources-top
 
