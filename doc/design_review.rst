@@ -243,7 +243,7 @@ findings. They concern the hand-off and the evidence rather than the plan.
      - minor
      - Units, source checks and the flow run side by side, and the flow's
        checks beside its chain of layout steps.
-     - CI on commit c9c42de, 27 minutes beside a whole sign-off run
+     - CI on commit 6e3597b, 21 minutes alone on the machine
    * - C6
      - The top's setup margin is narrow, and near-identical runs move it by
        20 to 40 ps.
