@@ -22,7 +22,7 @@ and at commit e19587e, which holds the scripts of a7a7f7a, on 27 December::
     make setup_paths LEVEL=lue_top REVISION=a THREADS=2 PATHS_OUT=build/paths_s12/a
     make setup_paths LEVEL=lue_top REVISION=b THREADS=2 PATHS_OUT=build/paths_s12/b
 
-The make target is not committed, and its hunk is at the end. Revision A
+The make target ``setup_paths`` came with commit 6bb5cbc. Revision A
 ran from 07:38:50 and revision B from 07:38:57, and each took about 7 s.
 
 ::
@@ -259,12 +259,4 @@ timer reads them tighter than sign-off does. In B only one of the six
 differing endpoints was traced, and A's one outlier was not. The split into
 cell and wire arcs leaves the wire's capacitance inside the cell arcs, and
 only the Wire C column shows it. We made no change to the layouts or the
-RTL, and we did not rerun sign-off. The make target is this hunk, not
-committed:
-
-::
-
-    setup_paths:
-    	python3 scripts/setup_paths.py --revision $(REVISION) --pnr '$(PNR)' \
-    		--db $(ROOT)/build/lue_top-$(REVISION)/results/asap7/lue_top/$(TOP_VARIANT)/6_final.odb \
-    		$(if $(PATHS_OUT),--out $(PATHS_OUT))
+RTL, and we did not rerun sign-off.
