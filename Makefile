@@ -33,6 +33,17 @@ include flow/common/eco.mk
 DESIGN_CONFIG := $(CONFIG)
 include $(CONFIG)
 
+# A make of one level must not inherit the other level's settings. make
+# signoff reads the lane's configuration and then builds the top in a make of
+# its own, and the lane's exported settings reach that make through the
+# environment; one that the top's configuration does not set (revision B's
+# tree repeater distance) then reached the top's tree builder. Every setting
+# that a level's configuration exports, and that still comes from the
+# environment once this level's configuration is read, is dropped here.
+LEVEL_SETTINGS := $(sort $(shell sed -n 's/^export *\([A-Z0-9_]*\) *[:?+]*=.*/\1/p' $(ROOT)/flow/*/config.mk))
+$(foreach name,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(name))),\
+	$(eval unexport $(name))$(eval undefine $(name))))
+
 # sources and constraints
 DESIGN_JSON ?= $(ROOT)/designs/$(LEVEL).json
 SDC ?= $(firstword $(wildcard $(ROOT)/constraints/$(LEVEL)/func.sdc) $(ROOT)/build/sdc/$(LEVEL).sdc)
