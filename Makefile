@@ -362,6 +362,7 @@ test-units:
 	$(MAKE) -f tests/assert_fail/Makefile
 	$(MAKE) -f tests/gate/Makefile fault-pins
 	$(MAKE) -f tests/survivors/Makefile all THREADS=$(SIDE_THREADS)
+	$(MAKE) -f tests/level_settings/Makefile all
 
 test-sources: test-sources-lane test-sources-top
 
