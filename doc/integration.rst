@@ -456,9 +456,9 @@ straps, bump plan and clock slew" give the runs.
 Open items
 ----------
 
-The release is not signed off in either revision. The points that matter for
-integration are these, and the README's section "What is open" keeps the
-live list.
+Release 1.0 (commit f552d81, ``doc/release.rst``) is not signed off in
+either revision. The points that matter for integration are these, and the
+README's section "What is open" keeps the live list.
 
 * Sign-off's drop analysis of the top is open under its 'tool:' row, and our
   own drop checks stand in for it (see Supply).

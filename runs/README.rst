@@ -139,6 +139,9 @@ The records that decided something:
 * ``top-a.rst``: the top on the derived outline, the paths that miss, its
   global route, hard blockages in the channels, and fences for the side pins'
   registers, which were tried and taken out (top-a-01 to top-a-05);
+* ``release-1.0.rst``: the release run of release 1.0, both revisions built
+  from a clean clone of commit 12873fc and judged by the sign-off command,
+  with their hand-off compared file by file with the earlier one;
 * ``outline-signoff.rst``: the whole sign-off runs of all four release
   layouts under the outline goals of the RTL freeze, and the rule deck's
   draws with the distinct windows they checked;
