@@ -82,10 +82,10 @@ Known limitations
 * **Drop analysis of the top** (``signoff/pending``, 'tool:'): the sign-off
   command (1.6d) puts each lane's whole current on one node at the lane's
   centre, on M1, which is no wire of the top, and reads 2.57% on VDD and
-  2.42% on VSS on revision A and 3.04% and 2.80% on revision B there. The project's own checks stand in: the
-  same analysis without those nodes (``make top_drop``) and with each lane's
-  current on its own supply pins (``make top_drop_spread``), both under the
-  top's 1.5% (A 0.52% and 0.47%, and 0.69% and 0.67%; B 0.68% and 0.82%, and
+  2.42% on VSS on revision A and 3.04% and 2.80% on revision B there. The
+  project's own checks stand in: the same analysis without those nodes
+  (``make top_drop``) and with each lane's current on its own supply pins
+  (``make top_drop_spread``), both under the top's 1.5% (A 0.52% and 0.47%, and 0.69% and 0.67%; B 0.68% and 0.82%, and
   0.78% and 0.59%).
 * **Rule deck sampled**: the sign-off command runs the deck on a random draw
   of each level's windows. The draws of the earlier runs and of this release
@@ -102,6 +102,10 @@ Known limitations
   power are estimates.
 * **Cell count** is about 1.76 times the plan's estimate (591,311 placed
   cells in revision A against about 335,000).
+* Revision A's half of the release run ran on 12873fc. It was not run again
+  on f552d81, whose Makefile fix changes no setting that a stage of revision
+  A reads; the top's content stamps of revision A came out unchanged there
+  (``runs/release-1.0.rst``).
 * CI builds revision A only; revision B is built and judged by ``make
   signoff REVISION=b`` and ``make handoff REVISION=b``.
 
@@ -110,7 +114,8 @@ Rebuilding
 
 The build needs the sign-off command ``signoff`` (1.6d),
 OpenROAD-flow-scripts in ``$FLOW_HOME`` with the ASAP7 platform, and the
-tools that ``tools/README.rst`` lists. From a clean clone::
+tools that ``tools/README.rst`` lists. From a clean clone (the tag
+``release-1.0`` names the commit)::
 
     git checkout f552d81
     make signoff REVISION=a THREADS=4 SIGNOFF_JOBS=12
