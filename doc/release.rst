@@ -104,8 +104,9 @@ Known limitations
   cells in revision A against about 335,000).
 * Revision A's half of the release run ran on 12873fc. It was not run again
   on f552d81, whose Makefile fix changes no setting that a stage of revision
-  A reads; the top's content stamps of revision A came out unchanged there
-  (``runs/release-1.0.rst``).
+  A reads; the top's content stamps of revision A came out unchanged there,
+  and CI's flow on the following commit rebuilt revision A's final DEF and
+  netlist byte for byte (``runs/release-1.0.rst``).
 * CI builds revision A only; revision B is built and judged by ``make
   signoff REVISION=b`` and ``make handoff REVISION=b``.
 

@@ -78,7 +78,10 @@ reads (the top gives its core area), and an empty repeater distance. In the
 release tree at f552d81, the top's content stamps of revision A (synthesis,
 floorplan, placement and clock tree) came out unchanged, so ``make signoff
 REVISION=a`` at f552d81 rebuilds no stage of revision A. We did not run it
-again.
+again. CI then ran the test command on commit 2dea595 (f552d81 with the new
+test) from an empty clone, in 750 s, and passed. Its flow built revision A's
+lane and top from synthesis with the new Makefile, and their final DEF files
+and the top's netlist are byte for byte those of the release run.
 
 At f552d81 the make found the top's clock-tree stamp changed (``cts.sha1:
 inputs changed``, ``CTS_BUF_DISTANCE=50`` before and empty after) and
@@ -213,6 +216,5 @@ Not run
 
 * The rule deck ran on its default draw only. The tops' third draws, which
   would add windows to those checked, were not run (about 18 core-hours each).
-* ``make signoff REVISION=a`` was not run again at f552d81 (see above).
-* CI's test command was not part of the release run; its flow is a subset of
-  ``make signoff REVISION=a``.
+* ``make signoff REVISION=a`` was not run again at f552d81 (see above); only
+  CI's flow rebuilt revision A there, without the sign-off command.
