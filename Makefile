@@ -24,6 +24,10 @@ CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 # top reads
 EARLY_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/views
 LANE_VIEWS := $(ROOT)/build/lue_lane-$(REVISION)/final
+# the final layout's timing reports, one for each mode and corner (see
+# timing_final below)
+FINAL_TIMING = final final_fast final_shift final_shift_fast
+FINAL_TIMING_REPORTS = $(foreach name,$(FINAL_TIMING),$(BUILD)/timing_$(name).txt)
 
 include tools/tools.mk
 include flow/common/route.mk
@@ -94,7 +98,7 @@ endef
 
 FORCE:
 
-.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final flat_timing setup_paths clock_tree pin_order pin_compare top_drop top_drop_spread bumps image check grid clean FORCE
+.PHONY: all lane top synth floorplan place cts grt views timing timing_cts timing_grt timing_final timing_gate flat_timing setup_paths clock_tree pin_order pin_compare top_drop top_drop_spread bumps image check grid clean FORCE
 
 all: lane top
 
@@ -283,19 +287,40 @@ timing_cts: $(BUILD)/timing_cts.txt
 
 timing_grt: $(BUILD)/timing_grt.txt
 
-timing_final: $(BUILD)/timing_final.txt
+# The final layout is timed in both modes, at SS and at FF, one session
+# each: timing_final (functional, SS), timing_final_fast, timing_final_shift
+# and timing_final_shift_fast. A report whose name holds 'fast' reads the FF
+# libraries and the macros' and lanes' fast views, one whose name holds
+# 'shift' the shift mode's constraints alone.
+MACRO_LIBS_FAST = $(filter-out %_slow.lib,$(MACRO_LIBS_SLOW)) \
+	$(if $(filter lue_top,$(LEVEL)),$(LANE_VIEWS)/lue_lane_fast.lib)
+report_corner = $(if $(findstring fast,$(1)),fast,slow)
+report_sdc = $(if $(findstring shift,$(1)),$(ROOT)/constraints/$(LEVEL)/shift.sdc,$(TIMING_SDC))
+report_libs = $(if $(findstring fast,$(1)),$(MACRO_LIBS_FAST),$(MACRO_LIBS_SLOW))
+
+timing_final: $(FINAL_TIMING_REPORTS)
 
 $(BUILD)/timing_place.txt: $(RESULTS)/3_place.odb
 $(BUILD)/timing_cts.txt: $(RESULTS)/4_cts.odb
 $(BUILD)/timing_grt.txt: $(ROUTE_RESULTS)/5_1_grt.odb
-$(BUILD)/timing_final.txt: $(ROUTE_RESULTS)/6_final.odb \
-	$(shell grep -qsF '$(ROUTE_RESULTS)/6_final.odb' $(BUILD)/timing_final.txt || echo FORCE)
+ifneq ($(ECO),1)
+$(foreach report,$(FINAL_TIMING_REPORTS),$(eval $(report): $(ROUTE_RESULTS)/6_final.odb \
+	$(shell grep -qsF '$(ROUTE_RESULTS)/6_final.odb' $(report) || echo FORCE)))
+endif
 
 $(BUILD)/timing_%.txt:
-	DESIGN_DB=$< TIMING_STAGE=$* TIMING_SDC='$(TIMING_SDC)' EXTRA_LIBS='$(MACRO_LIBS_SLOW)' \
+	DESIGN_DB=$< TIMING_STAGE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(call report_corner,$*) \
+		TIMING_SDC='$(call report_sdc,$*)' EXTRA_LIBS='$(call report_libs,$*)' \
 		TIMING_SPEF=$(ROUTE_RESULTS)/6_final.spef \
 		LIB_DIR=$(LIB_DIR) $(PNR) $(ROOT)/flow/common/report_timing.tcl > $@ 2>&1 || { tail $@; exit 1; }
 	@grep -E '^(tns|wns|worst slack|cells|flavour)' $@
+
+# Each final report's setup and hold held to zero, or to its row in
+# signoff/pending, under the name LEVEL-REVISION-routed and its suffixes
+# -fast, -shift and -shift-fast
+timing_gate: timing_final
+	@status=0; $(foreach name,$(FINAL_TIMING),python3 scripts/slack_gate.py --report $(BUILD)/timing_$(name).txt \
+		--name $(LEVEL)-$(REVISION)$(subst final,-routed,$(subst _,-,$(name))) || status=1;) exit $$status
 
 image: $(BUILD)/$(LEVEL)_placed.png
 
@@ -376,7 +401,7 @@ test-sources-lane test-sources-top: test-sources-%:
 # scripts' stage targets (do-floorplan and the like) must run one by one.
 FLOW_JOBS = 2
 FLOW_MAKE = $(MAKE) -j1
-FLOW_STEPS = flow-top-handoff flow-top-gate flow-vt flow-top-early flow-lane-gate flow-lane-handoff flow-lane-early
+FLOW_STEPS = flow-top-handoff flow-flat flow-top-gate flow-vt flow-top-early flow-lane-gate flow-lane-handoff flow-lane-early
 
 .PHONY: $(FLOW_STEPS) flow-lane-place flow-lane-route flow-lane-clock flow-top-place flow-top-route flow-top-views flow-top-clock
 
@@ -389,10 +414,10 @@ flow-lane-place:
 	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_place.txt --name lue_lane-a
 
 flow-lane-route: flow-lane-place
-	$(FLOW_MAKE) route final final_views timing_final LEVEL=lue_lane REVISION=a
+	$(FLOW_MAKE) route final final_views LEVEL=lue_lane REVISION=a
 	python3 scripts/drc_gate.py --name lue_lane-a \
 		--report build/lue_lane-a/reports/asap7/lue_lane/routed/5_route_drc.rpt
-	python3 scripts/slack_gate.py --report build/lue_lane-a/timing_final.txt --name lue_lane-a-routed
+	$(FLOW_MAKE) timing_gate LEVEL=lue_lane REVISION=a
 
 flow-lane-early: flow-lane-place
 	$(SIGNOFF) run signoff/lue_lane.toml --early build/lue_lane-a/lue_lane_placed.def -j $(THREADS)
@@ -416,10 +441,10 @@ flow-top-early: flow-top-place
 
 flow-top-route: flow-top-place
 	$(FLOW_MAKE) cts route eco LEVEL=lue_top REVISION=a
-	$(FLOW_MAKE) final timing_final ECO=1 LEVEL=lue_top REVISION=a
+	$(FLOW_MAKE) final ECO=1 LEVEL=lue_top REVISION=a
 	python3 scripts/drc_gate.py --name lue_top-a \
 		--report build/lue_top-a/reports/asap7/lue_top/eco/5_route_drc.rpt
-	python3 scripts/slack_gate.py --report build/lue_top-a/timing_final.txt --name lue_top-a-routed
+	$(FLOW_MAKE) timing_gate ECO=1 LEVEL=lue_top REVISION=a
 
 flow-top-views: flow-top-route
 	$(FLOW_MAKE) final_views pin_order LEVEL=lue_top REVISION=a
@@ -432,6 +457,11 @@ flow-top-clock: flow-top-views
 
 flow-top-handoff: flow-top-clock
 	$(FLOW_MAKE) handoff_sdc handoff_sdc_check ECO=1 LEVEL=lue_top REVISION=a
+
+# Flat timing reads both levels' final netlists and views, and writes only
+# under build/flat, so it runs beside the top's later steps.
+flow-flat: flow-top-views
+	$(FLOW_MAKE) flat_timing REVISION=a
 
 # The top's checks simulate the lane's netlist that flow-lane-gate writes.
 flow-top-gate: flow-top-route flow-lane-gate
@@ -456,9 +486,11 @@ REVISION_CHECKS_b = $(MAKE) pin_compare || status=1; \
 signoff:
 	@status=0; \
 	$(MAKE) lane route final final_views LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
+	$(MAKE) timing_gate LEVEL=lue_lane REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_lane.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) top cts route eco LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(MAKE) final final_views pin_order ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
+	$(MAKE) timing_gate ECO=1 LEVEL=lue_top REVISION=$(REVISION) || status=1; \
 	$(SIGNOFF) run signoff/lue_top.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) top_drop REVISION=$(REVISION) || status=1; \
 	$(MAKE) top_drop_spread REVISION=$(REVISION) || status=1; \

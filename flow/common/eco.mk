@@ -2,7 +2,7 @@
 # files taken from it
 #
 #   make eco LEVEL=lue_top REVISION=b
-#   make final timing_final ECO=1 LEVEL=lue_top REVISION=b
+#   make final timing_gate ECO=1 LEVEL=lue_top REVISION=b
 
 eco_default_goal := $(.DEFAULT_GOAL)
 
@@ -63,9 +63,9 @@ $(foreach kind,def gds v,$(FINAL_DIR)/$(LEVEL).$(kind)): $(FINAL_DIR)/$(LEVEL).%
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
 
-$(BUILD)/timing_final.txt: ROUTE_RESULTS = $(ECO_RESULTS)
-$(BUILD)/timing_final.txt: $(ECO_RESULTS)/6_final.odb \
-	$(shell grep -qsF '$(ECO_RESULTS)/6_final.odb' $(BUILD)/timing_final.txt || echo FORCE)
+$(FINAL_TIMING_REPORTS): ROUTE_RESULTS = $(ECO_RESULTS)
+$(foreach report,$(FINAL_TIMING_REPORTS),$(eval $(report): $(ECO_RESULTS)/6_final.odb \
+	$(shell grep -qsF '$(ECO_RESULTS)/6_final.odb' $(report) || echo FORCE)))
 endif
 
 # The top's views for chip integration, from the ECO's final layout: an
