@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Flat timing of the top with its eight lanes linked as netlists, against the lanes' views."""
+"""Flat timing of the top with its eight lanes linked as netlists, against the lanes' views.
+
+The run fails on negative setup or hold slack of the flat block in any mode
+and corner, unless signoff/pending has a row whose key is
+flat_setup_lue_top-REVISION-MODE-CORNER or flat_hold_lue_top-REVISION-MODE-CORNER
+(for example flat_hold_lue_top-a-shift-fast).
+"""
 import argparse
 import csv
 import os
@@ -9,6 +15,8 @@ import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+
+from slack_gate import read_pending
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
@@ -53,6 +61,8 @@ def parse_arguments():
                                                                "platforms", "asap7"))
     parser.add_argument("--jobs", type=int, default=1, help="corners run side by side")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"),
+                        help="rows of misses that may stand (default signoff/pending)")
     return parser.parse_args()
 
 
@@ -293,6 +303,29 @@ def summarize(all_results, dry_run):
     return "\n\n".join(sections) + "\n"
 
 
+def gate(all_results, revision, pending):
+    """PASS, OPEN or FAIL lines for the flat block's worst slacks, and the count of FAIL lines."""
+    lines, failed = [], 0
+    for corner, results in all_results.items():
+        table = results["netlist"]
+        for mode in MODES:
+            for kind in ("setup", "hold"):
+                slack = float(table[(mode, kind, "wns")])
+                key = f"flat_{kind}_lue_top-{revision}-{mode}-{corner}"
+                label = f"{kind} {mode} {corner}"
+                if slack >= 0:
+                    lines.append(f"PASS {label}: {slack:+.1f} ps")
+                    if key in pending:
+                        lines.append(f"FAIL {key} is listed in signoff/pending, but nothing fails: remove the row")
+                        failed += 1
+                elif key in pending:
+                    lines.append(f"OPEN {label}: {slack:+.1f} ps, listed: {pending[key]}")
+                else:
+                    lines.append(f"FAIL {label}: {slack:+.1f} ps, and signoff/pending has no row {key}")
+                    failed += 1
+    return lines, failed
+
+
 def check_inputs(arguments, paths):
     needed = [paths["lane_netlist"], SCRIPT, arguments.lib_dir]
     needed += paths["top_sdc"]["func"] + paths["top_sdc"]["shift"]
@@ -327,11 +360,16 @@ def main():
         print(f"flat timing FAILED: {failure}")
         return 1
     summary = summarize(all_results, arguments.estimate)
+    lines, failed = gate(all_results, arguments.revision, read_pending(arguments.pending))
+    summary += "\nGate on the flat block's worst slack\n\n" + "\n".join(lines) + "\n"
     with open(os.path.join(paths["out"], "summary.txt"), "w") as target:
         target.write(summary)
     print(summary)
     print(f"flat timing complete: {len(arguments.corners)} corners, {len(MODES)} modes, summary in "
           f"{os.path.relpath(os.path.join(paths['out'], 'summary.txt'), ROOT)}")
+    if failed:
+        print(f"flat timing FAILED: {failed} of the flat block's worst slacks below zero and not listed")
+        return 1
     return 0
 
 
