@@ -133,6 +133,11 @@ way, ``in_ready`` is high only when the operation can take one of its own data
 beats. The next command is accepted once the previous operation has completed,
 which includes its last egress beat.
 
+``in_ready`` is low in the cycle after every command beat, and a COUNT's first
+data beat can be taken from the second cycle after its command. After the
+data beat, egress beat or command that completes an operation, ``in_ready`` is
+high again by the third cycle.
+
 COUNT
 ^^^^^
 
@@ -145,10 +150,11 @@ dropped. Invalid slots are ignored.
 
 Row r belongs to lane r[2:0] at local row r[11:3]. A beat whose valid indices
 name each lane at most once is taken in one cycle. A beat in which the most
-used lane is named n times is taken in n cycles, during which ``in_ready`` is
-low. Evenly spread indices, one per lane in each beat, are therefore counted
-at eight per cycle. The order in which increments of one counter are applied
-is free, since they add up to the same count.
+used lane is named n times by indices below 2^k is taken in n cycles, and at
+least one, during which ``in_ready`` is low. Evenly spread indices, one per
+lane in each beat, are therefore counted at eight per cycle. The order in
+which increments of one counter are applied is free, since they add up to the
+same count.
 
 Multiplicities accumulate over COUNT commands until a SUMCHECK copies them out
 and clears them, or until a core reset.
@@ -174,10 +180,12 @@ for the sumcheck.
 
 **Slots.** Lane L takes the first beat of a batch only in its slot, the cycle
 in which the block's slot counter equals 56L + floor(L / 2). The counter runs
-from 0 to 447 and starts when the core reset has been released. ``in_ready`` is
-high in that cycle if the next batch belongs to lane L, and low in every other
-cycle between batches. A source that is not ready in the slot waits for the
-same slot in the next period. Pauses between batches are free.
+from 0 to 447 and starts when the core reset has been released. ``in_ready``
+is high in that cycle if the next batch belongs to lane L, and low in every
+other cycle between batches. A slot in the first two cycles after an
+INVERT_TABLE or INVERT_QUERIES command is skipped. A source that is not ready
+in the slot, or whose slot is skipped, waits for the same slot in the next
+period. Pauses between batches are free.
 
 **Beats inside a batch.** Once the first beat of a batch is taken in cycle T0,
 ``in_ready`` stays high until the batch's eighth beat. Beat j (0 to 7) must be
@@ -191,9 +199,10 @@ them. The next batch of the operation follows as usual.
 
 **Latency.** A batch's first inverse leaves on the egress a fixed number of
 cycles after the batch's first beat is taken, the same for every batch of
-every lane and at most 590. The specification gives the design's figure. The
-inverses of a batch leave in the order of values 63 down to 0, one every F
-cycles.
+every lane and at most 590. The count runs from the ``clk`` edge that takes
+beat 0 to the edge at which the receiver takes the first inverse. The
+specification gives the design's figure. The inverses of a batch leave in the
+order of values 63 down to 0, one every F cycles.
 
 **Query sum.** When the last inverse of INVERT_QUERIES has left, the block sends
 one QUERY_SUM beat with the sum of the inverses of all counted slots of all
@@ -248,7 +257,7 @@ Kind         Code  out_data                                out_tag
 ===========  ====  ======================================  ============================
 TABLE_INV    1     two inverses, see below                 two halves, see below
 QUERY_INV    2     two inverses, see below                 two halves, see below
-QUERY_SUM    3     ``[127:0]`` the query sum               number of batches taken
+QUERY_SUM    3     ``[127:0]`` the query sum, rest zero    number of batches taken
 ROUND_A      4     ``[127:0]`` g(0), ``[255:128]`` g(1)    round j
 ROUND_B      5     ``[127:0]`` g(2), rest zero             round j
 FINAL        6     ``[127:0]`` m(r), ``[255:128]`` t(r)    zero
@@ -258,10 +267,11 @@ An inverse beat carries one inverse from each of lanes 2n and 2n + 1 (n = 0
 to 3). ``out_data[127:0]`` and ``out_tag[12:0]`` belong to lane 2n, and
 ``out_data[255:128]`` and ``out_tag[25:13]`` to lane 2n + 1. Each 13-bit half
 of the tag is ``{valid, batch[5:0], value[5:0]}``, where batch is b mod 64 and
-value is the value's place in its batch. Tag bits 31:26 are zero. A half that is not valid has zero
-data. Lanes 2n and 2n + 1 produce their inverses in the same cycle of the
-frame, and the four pairs leave in successive cycles, pair 0 first. The two
-halves of one beat generally belong to different batches.
+value is the value's place in its batch. Tag bits 31:26 are zero. Every
+inverse beat has at least one valid half. A half that is not valid is zero in
+its tag and its data. Lanes 2n and 2n + 1 produce their inverses in the same
+cycle of the frame, and the four pairs leave in successive cycles, pair 0
+first. The two halves of one beat generally belong to different batches.
 
 Register ring
 -------------
@@ -284,9 +294,9 @@ Register map
 Address  Name         Access  Contents
 =======  ===========  ======  ========================================================
 0x00     ID           RO      0x4C55_4501
-0x01     STATUS       RO      ``[0]`` busy, ``[3:1]`` operation (command code),
-                              ``[4]`` clearing after reset, ``[5]`` waiting for a
-                              challenge
+0x01     STATUS       RO      ``[0]`` busy, ``[3:1]`` operation (command code,
+                              0 while idle), ``[4]`` clearing after reset, with
+                              busy also set, ``[5]`` waiting for a challenge
 0x02     ERRORS       RW1C    one sticky flag a bit, see below
 0x03     QUERIES      RO      valid in-range indices counted since the core reset
 0x04     BATCHES      RO      table and query batches inverted since the core
@@ -306,14 +316,15 @@ Bit  Flag         Set when
 4    BAD_CMD      an unknown opcode or a k outside 9 to 12
 ===  ===========  ==========================================================
 
-QUERIES and BATCHES wrap at 2^32. Writing 1 to a bit of ERRORS clears it. A flag that the core sets in the same
-ring cycle in which it is cleared stays set.
+QUERIES and BATCHES wrap at 2^32. Writing 1 to a bit of ERRORS clears it. A
+flag that the core sets in the ``clk`` cycle in which a clear reaches it, or
+later, stays set.
 
 STATUS, ERRORS, QUERIES and BATCHES are copies that the core refreshes at
 least once every 16 ``clk_ring`` cycles, so a read returns a value at most
 that old. A write-1-to-clear reaches the core within 8 ``clk_ring`` cycles.
-A read of ERRORS that follows a clear by fewer than 16 ``clk_ring`` cycles may
-still show the cleared flag.
+A read of ERRORS taken 24 ``clk_ring`` cycles or more after a clear shows the
+cleared flag only if the core has set it again.
 
 Resets
 ------
@@ -337,15 +348,19 @@ the sumcheck columns of every lane, with ``in_ready`` low. The first beat is
 taken no earlier than 4 cycles and no later than 300 cycles after ``rst_n``
 rises, and the slot counter starts at 0 in the cycle in which ``in_ready``
 first rises. The ring keeps working through a core reset. The copies of
-STATUS, ERRORS, QUERIES and BATCHES read zero from the core reset until the
-core's first refresh after it.
+STATUS, ERRORS, QUERIES and BATCHES read zero from at most 4 ``clk_ring``
+cycles after ``rst_n`` falls until the core's first refresh after it. A clear
+of ERRORS under way at a core reset may still be applied as the core leaves
+reset.
 
-A ring reset alone empties the ring node, so ``ring_out_valid`` is low while
-``rst_ring_n`` is low and for 3 ``clk_ring`` cycles after it rises, and
-packets that arrive then are dropped. SCRATCH and the ring's copies go to
-zero, and the core goes on with its operation. A clear of ERRORS that was
-under way may be lost. The first packet after the ring reset is taken in the
-fourth ``clk_ring`` cycle after ``rst_ring_n`` rises.
+A ring reset alone empties the ring node. ``ring_out_valid`` goes low at the
+second ``clk_ring`` edge after ``rst_ring_n`` falls, and a packet taken before
+that edge is still forwarded. It stays low until 3 ``clk_ring`` cycles after
+``rst_ring_n`` rises, and packets that arrive in that time are dropped.
+SCRATCH and the ring's copies go to zero, and the core goes on with its
+operation. A clear of ERRORS that was under way may be lost. The first packet
+after the ring reset is taken in the fourth ``clk_ring`` cycle after
+``rst_ring_n`` rises.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -415,7 +430,17 @@ Op    Name        Fields
                   F - 1 cycles after the last inverse of each query batch
 ====  ==========  ======================================================
 
-``up_busy`` is high from reset until the lane has cleared its memories, and
-from a SUMCHECK or CHALLENGE transfer until the lane has sent its ROUND_B or
+``up_busy`` is high from reset until the lane has cleared its memories. After a
+SUMCHECK or CHALLENGE transfer it is high from the third ``clk`` edge on, and
+low again in the cycle in which ROUND_B is on the up bus, or in the cycle after
 FINAL. A lane whose rounds are over (after round k - 3) answers a CHALLENGE
 with nothing and stays idle, and the top completes the last three rounds.
+
+A batch's TOTAL leaves on the up bus 64F + 3 cycles after its beat 0 transfer
+(451 at M = 4), counted between the ``clk`` edges at which the two are sampled
+at the lane's ports. The lane starts the backward pass on the first frame
+boundary after TOTAL_INV. With D the cycles from TOTAL to TOTAL_INV, the first
+INVERSE follows TOTAL_INV by 15 + ((-D) mod 7) cycles at M = 4. The top sends
+every TOTAL_INV with D = 98, so the first INVERSE leaves 113 cycles after
+TOTAL. The lane is used with that delay alone. At M = 3 and M = 5 the frame
+schedule gives 14 + ((-D) mod 9) and 11 + ((-1 - D) mod 6) cycles.

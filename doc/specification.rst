@@ -167,17 +167,20 @@ Step                                                   Plan       Built
 Ingress register and down bus to the lane's register   3          3
 Lane register to the start of the forward pass         in next    1
 Forward pass, 64 frames, and the TOTAL register        448        449
-Lane to top, total inverse (86), top to lane           104        95
-Wait for the backward frame boundary                   6 at most  4
+Lane to top, total inverse, phase hold, top to lane    104        99
+Wait for the backward frame boundary                   6 at most  0
 First backward product with its post-adds              7          14
 Up bus to the egress output register                   5          4
 Total                                                  573        570
 =====================================================  =========  =====
 
 The first backward product takes two frames' worth of cycles because its
-post-add tree is four levels deep. Every step is fixed, and the slots place
-every lane's total in the same phase of its frames, so the wait is always 4
-cycles and every batch has the same latency.
+post-add tree is four levels deep. Every step is fixed. The total's inverse
+is ready 541 cycles after the ingress takes beat 0, and the top holds it
+until its lane's phase, so that TOTAL_INV reaches the lane 551 cycles after
+beat 0. That is the last cycle from which the lane still starts its backward
+pass on the next frame boundary, so the lane never waits and every batch has
+the same latency.
 
 **Zero differences.** A value equal to alpha, possible only for an alpha in
 the base field, gives a difference of zero. The forward pass enters it into
