@@ -244,11 +244,18 @@ reset.
 Cells and threshold voltages
 ----------------------------
 
-Flip-flops, clock gates and clock buffers are LVT. Logic may use LVT, RVT and
-SLVT cells, with SLVT at most 28% of the standard cells of each level and of
-the whole block (eight lanes and the top), taps and fill left out. Scan
-flip-flops are the kit's SDFH cells, which have only an inverted output, so a
-chain inverts its data at every stage.
+Synthesis maps flip-flops and clock gates to LVT, and the clock tree is built
+of LVT buffers. The setup repair after detailed placement then changes the
+thresholds of flip-flops as of other cells, so about three quarters of
+the scan flip-flops in the released layouts are RVT (revision A's lane: 2,087
+LVT, 7,569 RVT and 348 SLVT; its top: 2,738, 13,694 and 745), and the top's
+timing ECO swaps some capture registers to SLVT (see Clock tree). Clock gates
+stay LVT. The clock buffers are LVT, but for the four RVT BUFx2 delay cells of
+the top, two in the clock path of each of the ingress's ready registers. Logic
+may use LVT, RVT and SLVT cells, with SLVT at most 28% of the standard cells
+of each level and of the whole block (eight lanes and the top), taps and fill
+left out. Scan flip-flops are the kit's SDFH cells, which have only an
+inverted output, so a chain inverts its data at every stage.
 
 Memories
 --------
