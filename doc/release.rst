@@ -109,6 +109,11 @@ Known limitations
   netlist byte for byte (``runs/release-1.0.rst``).
 * CI builds revision A only; revision B is built and judged by ``make
   signoff REVISION=b`` and ``make handoff REVISION=b``.
+* **Own timing gates at release 1.0**: flat timing recorded its slacks
+  without failing on them, and CI's slack gate read each level's final
+  timing in the functional mode at SS only. Both gate from commit d4a26b6
+  on, which changes no layout stage; the layouts that it builds from a fresh
+  clone pass both gates in both revisions (``runs/timing-gates.rst``).
 
 Rebuilding
 ----------

@@ -142,6 +142,9 @@ The records that decided something:
 * ``release-1.0.rst``: the release run of release 1.0, both revisions built
   from a clean clone of commit 12873fc and judged by the sign-off command,
   with their hand-off compared file by file with the earlier one;
+* ``timing-gates.rst``: each level's final timing gated in both modes at
+  SS and FF, and flat timing gated on slack, with both revisions built again
+  from a fresh clone at d4a26b6 and judged by the sign-off command;
 * ``outline-signoff.rst``: the whole sign-off runs of all four release
   layouts under the outline goals of the RTL freeze, and the rule deck's
   draws with the distinct windows they checked;

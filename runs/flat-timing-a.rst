@@ -74,6 +74,12 @@ A session fails, and the run with it, on any of these:
 * a non-zero exit, a session that stops before its last report, or one that
   takes longer than 30 minutes.
 
+Negative slack did not fail the runs of this record: the script then wrote
+slacks as figures and exited 0 whatever they were, so the misses below were
+not failures of the run. Since d4a26b6 it also fails on negative setup or
+hold slack of the flat block that ``signoff/pending`` does not list
+(``timing-gates.rst``).
+
 In the flat run 967 of 651,727 nets' drivers had no wires, and none of them
 drives anything (unused memory read bits and adder carries):
 
