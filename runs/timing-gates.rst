@@ -37,7 +37,8 @@ current by their content stamps::
     git pull --ff-only                                                      # to d4a26b6
     make signoff REVISION=a THREADS=4 SIGNOFF_JOBS=7                        # stopped, see below
     make signoff REVISION=b THREADS=4 SIGNOFF_JOBS=7                        # beside it
-    make signoff REVISION=a THREADS=4 SIGNOFF_JOBS=8                        # again
+    make signoff REVISION=a THREADS=4 SIGNOFF_JOBS=8                        # stopped, see below
+    make signoff REVISION=a THREADS=4 SIGNOFF_JOBS=14                       # alone
     make -f tests/gate/Makefile equiv-revisions LEVEL=lue_lane STAGE=6_final
     make -f tests/gate/Makefile equiv-revisions LEVEL=lue_top STAGE=6_final
 
