@@ -74,8 +74,35 @@ pins with no difference) but the two proofs of B's netlists against A's,
 which found no netlist of revision A: the gate-level step that writes them
 had not run in the tree yet, since revision A's attempt had stopped.
 
-Both lane runs of revision A, at 03:00 and 04:08, gave SIGNOFF PASS with
-lane-a-08's figures (+29.5 ps of setup, +5.2 ps of hold, 0.26% of drop).
+Revision A's third ``make signoff`` ran from 04:08:50 to 05:47:05 and
+exited 0. Its lane's sign-off run took 20 minutes, the top's 69 (the deck's
+639 windows most of it), and the own checks 8. Each of its three lane runs
+gave SIGNOFF PASS with lane-a-08's figures (+29.5 ps of setup, +5.2 ps of
+hold, 0.26% of drop), and the top's run gave top-a-41's::
+
+    SIGNOFF PASS lue_lane-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN lue_top-a (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+with +14.5 ps of setup at SS, +10.0 ps of hold at FF, 16.0 ps of port skew,
+the drop analysis at 2.57% on VDD and 2.42% on VSS at the lanes' centre
+nodes under its 'tool:' row, and the deck on the same 639 windows.
+``runs/signoff.csv`` came out unchanged. Every own check passed: the final
+timing gates and flat timing below, the top's drop without the lanes'
+centre nodes (0.516% and 0.466%) and with each lane on its own pins (0.690%
+and 0.671%), the clock-tree reports, the hand-off SDC of each mode and
+corner, equivalence with the RTL, the scan shift through 6 and 56 chains,
+the four-state reset run and the SLVT share. With revision A's netlists in
+the tree, revision B's two proofs against them then passed (11 and 10 s)::
+
+    make -f tests/gate/Makefile equiv-revisions LEVEL=lue_lane STAGE=6_final
+    make -f tests/gate/Makefile equiv-revisions LEVEL=lue_top STAGE=6_final
+
+The sign-off command was version 1.6d, as in every earlier run, so its drop
+analysis was tried again and its 'tool:' row stands. The layouts are those
+of lane-a-08, top-a-41, lane-b-08 and top-b-08 by every figure of the
+sign-off reports and of the flow; CI on e1ab1bb, from an empty clone,
+rebuilt revision A's final DEF and netlist of both levels byte for byte to
+this run's.
 
 Final timing gates
 ------------------
