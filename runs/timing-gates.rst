@@ -55,7 +55,11 @@ top B's rule deck (``--only drc --seed 3 -j 6``). At 04:08 its deck had
 checked 83 of 639 windows at about four a minute, which would have ended
 after 06:30, so we stopped both and started revision A again with fourteen
 jobs, alone on the machine. The third draw of top B was not finished (71 of
-its 554 windows had reports), and its windows are not counted.
+its 554 windows had reports). Started again with fourteen jobs at 05:49,
+once every other run had ended, it had written 69 reports by 06:11, at about
+ten windows a minute after ten minutes of cutting windows, and we stopped it
+because it would not end within the day's run time. Its windows are not
+counted.
 
 Revision B's ``make signoff`` ran from 01:08 to 03:29 and exited 2. The
 sign-off command gave::
