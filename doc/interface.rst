@@ -133,10 +133,12 @@ way, ``in_ready`` is high only when the operation can take one of its own data
 beats. The next command is accepted once the previous operation has completed,
 which includes its last egress beat.
 
-``in_ready`` is low in the cycle after every command beat, and a COUNT's first
-data beat can be taken from the second cycle after its command. After the
-data beat, egress beat or command that completes an operation, ``in_ready`` is
-high again by the third cycle.
+``in_ready`` is low in the cycle after every command beat taken while no
+operation expects data, and a COUNT's first data beat can be taken from the
+second cycle after its command. After the data beat, egress beat or command
+that completes an operation, ``in_ready`` is high again by the third cycle, or
+by the sixth after the eighth beat of a dropped batch that ends an
+INVERT_TABLE.
 
 COUNT
 ^^^^^
@@ -245,7 +247,8 @@ Data beats and commands at the wrong time
 * A data beat taken while no operation expects data sets BAD_BEAT and is
   dropped. The block takes beats in that state as it would a command.
 * A command beat taken while an operation expects data sets BAD_BEAT and is
-  dropped. The operation goes on and still expects its data beats.
+  dropped. The operation goes on as if no beat had been offered in that
+  cycle, and still expects its data beats.
 * A command with an unknown opcode, or with k outside 9 to 12, sets BAD_CMD
   and is dropped.
 
@@ -427,7 +430,7 @@ Op    Name        Fields
 4     ROUND_B     ``up_data[127:0]`` g(2) of the lane's part, the next cycle
 5     FINAL       ``up_data`` {t, m}, the lane's last folded pair
 6     QUERY_SUM   ``up_data[127:0]`` the lane's running query sum, sent
-                  F - 1 cycles after the last inverse of each query batch
+                  5 cycles after the last inverse of each query batch
 ====  ==========  ======================================================
 
 ``up_busy`` is high from reset until the lane has cleared its memories. After a
